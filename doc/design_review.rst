@@ -219,11 +219,12 @@ same way. Its findings are the rows T1 to T8.
        K = 86 with S = 2 (LDPC rows of 130 columns) decodes wrongly with good
        status; K = 84 (127 columns) decodes.
      - medium
-     - Open in the RTL; the interface now states that the decoder is built for
-       the parameters RFC 5053 derives from K, which keep LDPC rows under 50
-       columns.
-     - reproduced with the second bench's case generator; no run of the bench
-       yet
+     - ``COMMIT`` now also requires K <= 42 S, which bounds an LDPC row at
+       3 ceil(K / S) + 1 <= 127 columns; the interface states the rule and
+       its reason.
+     - second bench run ``host_parameters`` (K = 86, S = 2 refused, no beat
+       taken) and the register unit test (K = 85, 86, 127, 631 refused at
+       the bound, 84, 126, 630 accepted); both fail on the earlier RTL
    * - T10
      - A core reset clears the register bridge's acknowledge synchronizer at
        any time against reg_clk, so the bridge and the register file can
@@ -231,12 +232,17 @@ same way. Its findings are the rows T1 to T8.
        register port hung, and with the opposite difference a CONTROL write
        was acknowledged and lost.
      - medium
-     - Open. Simply resetting that synchronizer with the register reset alone
-       breaks the rule that a transfer cut off by a core reset is carried out
-       after it (bench ``reset_sweep`` with a core reset 5 cycles into a
-       write), so ``done`` needs one registered copy that both sides use.
-     - crossings check (left unlisted); zero-delay race benches with the path
-       differences set by hand
+     - The core reset no longer reaches the register domain: the
+       acknowledge synchronizer takes the register reset only, and the read
+       data held for the register side has no reset. The interface rule
+       changed with it: a transfer that the core had carried out before the
+       reset is acknowledged within three reg_clk cycles of the fall, and one
+       it had not is carried out after the reset, once either way.
+     - crossings check; bench
+       ``reset_sweep`` in core mode at the minimum and at a ten-cycle reset,
+       and the register unit test's core-reset sweep, which fail on
+       hand-made faulty bridges (a write done twice, a late or false
+       acknowledge, a cut transfer never repeated)
    * - T11
      - ``request_held`` of the register side gates the core's access with no
        synchronizer, and a register reset clears it, the held address and
@@ -244,9 +250,10 @@ same way. Its findings are the rows T1 to T8.
        reset 0.2 ns before the access armed a block with J = 0 and the other
        parameters intact.
      - medium
-     - Open. Holding the transfer's address, data and parameters in
-       registers without reset, loaded with the request, and dropping
-       ``request_held`` from the access passes the bench and the unit tests;
-       it waits for the T10 fix to go in with it.
-     - crossings check (left unlisted)
-
+     - The held address, data and parameter set are registers without
+       reset, loaded with the transfer, and the access is no longer gated by
+       ``request_held``, so an access cut by a register reset takes effect
+       whole or not at all.
+     - crossings check (held data listed as qualified by the request
+       synchronizer); bench ``reset_sweep`` in register mode and the
+       register unit test's register-reset sweep

@@ -245,8 +245,9 @@ read 0. Unlisted addresses read 0.
 
 Registers marked *core* live in the core domain. A transfer to them crosses
 to ``core_clk`` and back by request and acknowledge, and takes up to 12
-``reg_clk`` cycles. A transfer to a core register while ``core_rst_n`` is low
-waits until the core is out of reset.
+``reg_clk`` cycles. A transfer to a core register that starts while
+``core_rst_n`` is low waits until the core is out of reset; one that is in
+progress when ``core_rst_n`` falls is described under Resets.
 
 .. list-table::
    :header-rows: 1
@@ -398,15 +399,18 @@ Parameter set
 ``PARAM_*`` are held in the register domain. A ``COMMIT`` copies all six into
 the core as the waiting set, replacing one that waits already, and arms one
 block. It is refused, with ``PARAM_ERROR`` set and nothing armed, unless
-4 <= K <= 640, S >= 2, 1 <= H <= 12, L = K + S + H and L <= L' <= 1023.
-Writes to ``PARAM_*`` never reach a block that has started, so the host may
-write the next block's parameters while a block decodes.
+4 <= K <= 640, S >= 2, 1 <= H <= 12, L = K + S + H, L <= L' <= 1023 and
+K <= 42 S. Writes to ``PARAM_*`` never reach a block that has started, so the
+host may write the next block's parameters while a block decodes.
 
 The decoder is built for the parameters that RFC 5053, section 5.4.2.3,
-derives from K. A row's degree is held in 7 bits, so a set that passes the
-checks above but gives an LDPC row more than 127 columns (S = 2 with K = 86,
-say) is accepted and decodes wrongly. With the derived S an LDPC row has about
-3K/S + 1 columns, under 50 for every K up to 640.
+derives from K. A row's degree is held in 7 bits. Each source symbol adds
+one column to three different LDPC rows, and every run of S consecutive
+source symbols adds at most one column to a given row in each of the three
+places, so an LDPC row has at most 3 ceil(K / S) + 1 columns; the rule
+K <= 42 S keeps that at 127 or fewer (S = 2 with K = 86, 130 columns, is
+refused). With the derived S an LDPC row has about 3K/S + 1 columns, under
+50 for every K up to 640.
 
 Tables
 ~~~~~~
@@ -496,8 +500,14 @@ register reset. After a core reset the intake discards beats until one with
 receiver drops it when it sees the next ``out_first``.
 
 A core-register transfer that is in progress when ``reg_rst_n`` falls either
-takes effect or not. One in progress when ``core_rst_n`` falls waits, and is
-carried out after the core leaves reset.
+takes effect or not; its address, data and parameter set are held in
+registers that the register reset does not clear, so it never takes effect
+in part. One in progress when ``core_rst_n`` falls is carried out once:
+either the core had already carried it out, and ``reg_ack`` then rises within
+three ``reg_clk`` cycles of the fall, with its effect cleared by the reset,
+or it waits and is carried out after the core leaves reset. The core reset
+does not reach the register domain; the bridge learns of it only through its
+synchronized acknowledge.
 
 TAP
 ---

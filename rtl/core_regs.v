@@ -118,8 +118,10 @@ module core_regs #(
 
   // Check the parameter set
   wire [10:0] length_sum = {1'b0, param_k} + {1'b0, param_s} + {7'd0, param_h};
+  // An LDPC row has at most 3 ceil(K / S) + 1 columns, and its degree is held in 7 bits, so K <= 42 S
+  wire [15:0] degree_room = {1'b0, param_s, 5'd0} + {3'd0, param_s, 3'd0} + {5'd0, param_s, 1'b0};
   wire        params_ok  = (param_k >= 10'd4) & (param_k <= 10'd640) &
-                           (param_s >= 10'd2) &
+                           (param_s >= 10'd2) & ({6'd0, param_k} <= degree_room) &
                            (param_h >= 4'd1) & (param_h <= 4'd12) &
                            (length_sum == {1'b0, param_l}) &
                            (param_lp >= param_l);

@@ -30,13 +30,11 @@ module reg_bridge (
   reg         core_ack;
   reg  [31:0] core_hold;
 
-  // Clear the acknowledge at once on a core reset, so that a transfer the reset cut off is repeated after it.
-  // The release is safe because the core's acknowledge is still low then.
-  wire ack_sync_rst_n = reg_rst_n & core_rst_n;
-
+  // The acknowledge synchronizer takes the register reset only. A core reset reaches the register side
+  // solely through core_ack, which it clears, so both sides of this domain see one synchronized value.
   sync_2ff u_ack_sync (
     .clk      (reg_clk),
-    .rst_n    (ack_sync_rst_n),
+    .rst_n    (reg_rst_n),
     .async_in (core_ack),
     .sync_out (ack_sync)
   );
@@ -64,6 +62,16 @@ module reg_bridge (
     end
   end
 
+  // Hold the parameter set with the transfer, in registers that no reset clears, so that a register reset
+  // during an access cannot change what the core takes
+  reg [59:0] params_held;
+
+  always @(posedge reg_clk) begin
+    if (start) begin
+      params_held <= params;
+    end
+  end
+
   // Core side: act once on the request's rising edge
   wire request_sync;
   reg  request_seen;
@@ -81,24 +89,29 @@ module reg_bridge (
       request_seen <= 1'b0;
       access       <= 1'b0;
       core_ack     <= 1'b0;
-      core_hold    <= 32'd0;
     end else begin
       request_seen <= request_sync;
       access       <= request_sync & ~request_seen;
       if (bus_rvalid) begin
-        core_ack  <= 1'b1;
-        core_hold <= bus_rdata;
+        core_ack <= 1'b1;
       end else if (~request_sync) begin
-        core_ack  <= 1'b0;
+        core_ack <= 1'b0;
       end
     end
   end
 
-  // Drop an access whose data a register-side reset has already cleared
-  assign bus_valid  = access & request_held;
+  // The read data is held in registers that no reset clears, so that a core reset cannot change it while the
+  // register side takes it
+  always @(posedge core_clk) begin
+    if (bus_rvalid) begin
+      core_hold <= bus_rdata;
+    end
+  end
+
+  assign bus_valid  = access;
   assign bus_addr   = addr;
   assign bus_we     = we;
   assign bus_wdata  = wdata;
-  assign bus_params = params;
+  assign bus_params = params_held;
 
 endmodule

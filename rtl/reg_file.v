@@ -98,15 +98,24 @@ module reg_file (
   reg [1:0] state;
   wire      local_write = (state == STATE_IDLE) & req_q & ~core_space & we_q;
 
+  // The held transfer takes no reset, so that a register reset during an access cannot change what the
+  // core takes. It is loaded in STATE_IDLE at the edge that raises core_start.
+  wire core_load = (state == STATE_IDLE) & req_q & core_space;
+
+  always @(posedge clk) begin
+    if (core_load) begin
+      hold_addr  <= addr_q;
+      hold_we    <= we_q;
+      hold_wdata <= wdata_q;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= STATE_IDLE;
       reg_ack    <= 1'b0;
       reg_rdata  <= 32'd0;
       core_start <= 1'b0;
-      hold_addr  <= 12'd0;
-      hold_we    <= 1'b0;
-      hold_wdata <= 32'd0;
     end else begin
       reg_ack    <= 1'b0;
       reg_rdata  <= 32'd0;
@@ -116,9 +125,6 @@ module reg_file (
         STATE_IDLE: begin
           if (req_q) begin
             if (core_space) begin
-              hold_addr  <= addr_q;
-              hold_we    <= we_q;
-              hold_wdata <= wdata_q;
               core_start <= 1'b1;
               state      <= STATE_CORE;
             end else begin

@@ -1,9 +1,6 @@
 # Clock-domain crossings
 
 # Reset synchronizers
-# u_core_reset.stage2_q into the clears of u_reg_bridge.u_ack_sync is left unlisted. Its release is safe,
-# but its assertion clears ack_sync at any time against reg_clk, so the bridge and reg_file can disagree
-# on done and the register port can hang or lose a write.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
@@ -44,26 +41,17 @@ from = ["u_bist_ctrl.mode_q", "u_core_regs.bist_done", "u_core_regs.bist_failed"
 reason = "BIST mode and the BIST_DONE, BIST_FAILED and BIST_REFUSED flags are single flops that u_tap_ctrl.u_status_sync takes on tap_tck for the MBIST_STATUS and MBIST_CTRL captures. BIST mode is held by case analysis in func and mbist, so it crosses only in the other modes. The four flags are synchronized separately and are read as independent status bits."
 
 # Register bridge data
-# u_reg_bridge.request_held is left unlisted. It gates bus_valid in the core with no synchronizer, and its
-# only change near an access is its asynchronous clear by the register reset, which can let a COMMIT take
-# effect with some parameter bits cleared. The same reset also clears the held data and PARAM registers.
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_file.hold_addr", "u_reg_file.hold_we", "u_reg_file.hold_wdata"]
+from = ["u_reg_file.hold_addr", "u_reg_file.hold_we", "u_reg_file.hold_wdata", "u_reg_bridge.params_held"]
 to = ["u_core_regs.*"]
-reason = "reg_file loads hold_addr, hold_we and hold_wdata in STATE_IDLE at the edge that raises core_start, a reg_clk cycle before the bridge can raise request, and loads them again only after it has returned to STATE_IDLE, two cycles after core_done. They are therefore stable from before request rises until after the core has acknowledged. The core registers take them only with bus_valid, whose access pulse follows the rising edge of u_reg_bridge.u_request_sync."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_file.param_*"]
-to = ["u_core_regs.*"]
-reason = "The PARAM registers are written only by register-domain transfers, which reg_file serves in STATE_IDLE, so they cannot change from core_start until two cycles after core_done. The core copies them into the waiting set, and checks them for param_error, only on a COMMIT write, which bus_valid qualifies as for the held address and data."
+reason = "reg_file loads hold_addr, hold_we and hold_wdata in STATE_IDLE at the edge that raises core_start, and the bridge loads params_held with core_start, at the edge that raises request at the earliest. Neither is loaded again before reg_file has returned to STATE_IDLE, two cycles after done, and neither has a reset, so a register reset cannot change them during an access. They are therefore stable from when request rises until after the core has acknowledged. The core registers take them only with bus_valid, the access pulse that follows the rising edge of u_reg_bridge.u_request_sync."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.core_hold"]
 to = ["u_reg_file.reg_rdata"]
-reason = "core_hold is loaded with bus_rvalid at the core_clk edge that raises core_ack, and is loaded again only by the next access, which needs a new request. reg_file takes it into reg_rdata only with core_done, which follows from u_reg_bridge.u_ack_sync."
+reason = "core_hold is loaded with bus_rvalid at the core_clk edge that raises core_ack, is loaded again only by the next access, which needs a new request, and has no reset, so a core reset cannot change it while the register side takes it. reg_file takes it into reg_rdata only with done, which follows from u_reg_bridge.u_ack_sync."
 
 # BIST results read through the TAP
 [[crossing]]
@@ -83,7 +71,7 @@ reason = "Test mode is set by the TAP's SCAN_MODE instruction and is held by cas
 scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift", "capture"]
-reason = "Test mode bypasses u_core_reset and u_reg_reset, so that the tester drives core_rst_n and reg_rst_n straight to the asynchronous clears of every register of their domains, and the acknowledge synchronizer of the bridge takes core_rst_n through its clear as well. The resets are then inputs under the tester's control, and the check cannot follow a reset past a bypassed synchronizer."
+reason = "Test mode bypasses u_core_reset and u_reg_reset, so that the tester drives core_rst_n and reg_rst_n straight to the asynchronous clears of every register of their domains. The resets are then inputs under the tester's control, and the check cannot follow a reset past a bypassed synchronizer."
 
 # Test modes: functional inputs
 [[crossing]]
