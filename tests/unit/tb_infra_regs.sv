@@ -4,7 +4,16 @@ module tb_infra_regs;
 
 `include "tb_infra_common.sv"
 
+  localparam real REG_PERIOD = 20.0;
+
   logic [31:0] value;
+
+  // Time of the last rising edge of reg_ack
+  realtime ack_rise = 0;
+
+  always @(posedge reg_ack) begin
+    ack_rise = $realtime;
+  end
 
   // BIST and a block never run together
   always @(posedge core_clk) begin
@@ -93,6 +102,33 @@ module tb_infra_regs;
     write_params(641, 7, 4, 652, 700, 5);
     reg_write(A_COMMAND, 1);
     reg_expect(A_STATUS, 32'h80, "K = 641 refused");
+
+    // K <= 42 S, at its edge for S = 2, 3 and 15, with and without a set waiting
+    $display("regs: K against 42 S");
+    write_params(86, 2, 8, 96, 97, 5);
+    reg_write(A_COMMAND, 1);
+    reg_expect(A_STATUS, 32'h80, "K = 86, S = 2 refused");
+    write_params(85, 2, 8, 95, 97, 5);
+    reg_write(A_COMMAND, 1);
+    reg_expect(A_STATUS, 32'h80, "K = 85, S = 2 refused");
+    write_params(84, 2, 8, 94, 97, 5);
+    reg_write(A_COMMAND, 1);
+    reg_expect(A_STATUS, 32'h02, "K = 84, S = 2 accepted");
+    write_params(127, 3, 8, 138, 139, 5);
+    reg_write(A_COMMAND, 1);
+    reg_expect(A_STATUS, 32'h82, "K = 127, S = 3 refused with a set waiting");
+    check(dut.u_core_regs.set_k == 84, "waiting K after K = 127, S = 3 was refused");
+    write_params(126, 3, 8, 137, 139, 5);
+    reg_write(A_COMMAND, 1);
+    reg_expect(A_STATUS, 32'h02, "K = 126, S = 3 accepted");
+    write_params(631, 15, 1, 647, 647, 5);
+    reg_write(A_COMMAND, 1);
+    reg_expect(A_STATUS, 32'h82, "K = 631, S = 15 refused with a set waiting");
+    write_params(630, 15, 1, 646, 647, 5);
+    reg_write(A_COMMAND, 1);
+    reg_expect(A_STATUS, 32'h02, "K = 630, S = 15 accepted");
+    check(dut.u_core_regs.set_k == 630 && dut.u_core_regs.set_s == 15, "waiting set after K = 630, S = 15");
+
     write_good_params();
     reg_write(A_COMMAND, 1);
     reg_expect(A_STATUS, 32'h02, "valid set waits");
@@ -238,43 +274,80 @@ module tb_infra_regs;
       check(taken > 0 && not_taken > 0, "sweep covers both outcomes");
     end
 
-    // Core reset during a write, swept: a transfer still open when the reset falls is carried out after it
+    // Core reset during a write, swept with minimum and long resets. A write acknowledged before the fall or within
+    // three reg_clk cycles of it was carried out before the reset, which clears it. Any later acknowledge must come
+    // after the reset, with the write carried out then.
     $display("regs: core_rst_n alone during a transfer");
     write_good_params();
-    for (int offset = 0; offset < 300; offset += 3) begin
-      bit acknowledged_before;
-      reg_write(A_CONTROL, 0);
-      reg_req   = 1'b1;
-      reg_we    = 1'b1;
-      reg_addr  = A_CONTROL;
-      reg_wdata = 1;
-      acknowledged_before = 1'b0;
-      fork
-        begin
-          #(offset);
-          core_rst_n = 1'b0;
-          repeat (4) @(posedge core_clk);
-          #1;
-          core_rst_n = 1'b1;
-        end
-        begin
-          do begin
-            @(posedge reg_clk);
-            #1;
-            if (reg_ack && core_rst_n) begin
-              acknowledged_before = 1'b1;
+    begin
+      int count_before;
+      int count_within;
+      int count_after;
+      count_before = 0;
+      count_within = 0;
+      count_after = 0;
+      for (int long_reset = 0; long_reset < 2; long_reset++) begin
+        for (int offset = 0; offset < 300; offset += 3) begin
+          realtime fall;
+          realtime rise;
+          realtime acknowledge;
+          realtime delay;
+          string length;
+          int waited;
+          length = long_reset ? "long" : "minimum";
+          reg_write(A_CONTROL, 0);
+          reg_req   = 1'b1;
+          reg_we    = 1'b1;
+          reg_addr  = A_CONTROL;
+          reg_wdata = 1;
+          fork
+            begin
+              #(offset);
+              core_rst_n = 1'b0;
+              fall = $realtime;
+              repeat (long_reset ? 40 : 4) @(posedge core_clk);
+              #1;
+              core_rst_n = 1'b1;
+              rise = $realtime;
             end
-          end while (!reg_ack);
-          @(posedge reg_clk);
-          #1;
-          reg_req = 1'b0;
+            begin
+              waited = 0;
+              do begin
+                @(posedge reg_clk);
+                #1;
+                waited++;
+              end while (!reg_ack && waited < 400);
+              check(reg_ack === 1'b1, $sformatf("no acknowledge for a write cut by a %s core reset at %0d ns", length, offset));
+              @(posedge reg_clk);
+              #1;
+              reg_req = 1'b0;
+            end
+          join
+          acknowledge = ack_rise;
+          delay = acknowledge - fall;
+          reg_read(A_CONTROL, value);
+
+          // Sort by the acknowledge
+          if (acknowledge < fall) begin
+            count_before++;
+            check(value == 0, $sformatf("write completed before a %s core reset at %0d ns survived it", length, offset));
+          end else if (delay <= 3 * REG_PERIOD) begin
+            count_within++;
+            check(value == 0, $sformatf("write acknowledged %0.1f ns after a %s core reset fell at %0d ns took effect after the reset",
+                                        delay, length, offset));
+          end else if (acknowledge < rise) begin
+            check(0, $sformatf("write acknowledged during a %s core reset, %0.1f ns after it fell at %0d ns", length, delay,
+                             offset));
+          end else begin
+            count_after++;
+            check(value == 1, $sformatf("write acknowledged %0.1f ns after a %s core reset fell at %0d ns was not carried out after it",
+                                        delay, length, offset));
+          end
+          reg_expect(A_PARAM_K, 10, "PARAM_K kept over a core reset");
         end
-      join
-      reg_read(A_CONTROL, value);
-      if (!acknowledged_before || offset < 30) begin
-        check(value == 1, $sformatf("write cut by core reset at %0d ns was not carried out", offset));
       end
-      reg_expect(A_PARAM_K, 10, "PARAM_K kept over a core reset");
+      $display("regs: writes cut by a core reset: %0d acknowledged before it, %0d within three cycles of it, %0d after it",
+               count_before, count_within, count_after);
     end
 
     // A transfer waits while the core is in reset
