@@ -4,10 +4,20 @@
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "ECO: before"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+
+# Report slack and limits on the extracted wires. The extraction reaches the timer only
+# with -for_timing; without it the timer and the repairs fell back to placement estimates,
+# which missed the detours of long routes and left 1,579 slew misses for sign-off.
+proc eco_report {title} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  puts "ECO: $title"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_limits_$title.rpt
+  puts "ECO: [exec grep -c VIOLATED $::env(REPORTS_DIR)/eco_limits_$title.rpt] slew and load misses $title"
+}
+eco_report before
 
 # Note every cell's place and master, to find the nets that the repairs touch
 set block [ord::get_db_block]
@@ -21,7 +31,20 @@ foreach inst [$block getInsts] {
 # whose nets then left shorts when they were routed again.
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design_helper
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_cell_moves
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+
+# Repair hold once more with the capture constraints in scenes of their own. There
+# core_clk and reg_clk are one tester clock, so the register port's paths into core_clk
+# flops, which the functional constraints bound as crossings, need hold buffers; the
+# same paths in shift have the same hold check.
+read_sdc -mode capture $::env(ECO_TEST_SDC)
+set_propagated_clock [all_clocks]
+define_scene capture_slow -mode capture -liberty $::env(SLOW_LIB_FILES)
+define_scene capture_fast -mode capture -liberty $::env(FAST_LIB_FILES)
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
 detailed_placement
 
@@ -63,10 +86,7 @@ filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 
 # Time the result
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "ECO: after"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+eco_report after
 if {$left > 0} {
   utl::error FLW 970 "ECO: $left router markers left on the routed database."
 }
