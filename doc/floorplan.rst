@@ -90,8 +90,17 @@ The plan expected about 70% in the centre band and about 50% in the
 channels. The centre band is at 83% and the north and south channels at 64
 and 66%, because scan flops, buffers and timing repair add about a quarter
 to the synthesized cell area. The channels are 122 um high. Macros keep a
-halo of 4 um, and the 40 um gaps between macros in a row are kept free of
-cells for the buses that cross the rows.
+halo of 4 um, and the gaps between macros in a row are kept free of cells
+for the buses that cross the rows.
+
+The gaps are 120 um wide. With 40 um gaps the wires between the channels and
+the centre band found too few vertical tracks near the middle of the rows,
+since Metal2 and Metal4 cross a row only beside its macros: they ran round
+the whole macro group, up to 8 mm for a 0.5 mm connection, and the routed
+design had 1,524 slew and load misses and a setup slack of -7.5 ns at the
+slow corner before the ECO stage. With 120 um gaps, the same passages
+moved from the core's edges to the middle of the rows, the misses fell to 67
+and the slack to -0.77 ns (run 07).
 
 Channel tracks
 --------------

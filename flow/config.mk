@@ -35,7 +35,7 @@ export MAKE_TRACKS = $(DESIGN_HOME)/flow/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/macros.tcl
 export MACRO_KEEPOUT = 4
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
-export MACRO_ROW_GAP = 40
+export MACRO_ROW_GAP = 120
 export CHANNEL_HEIGHT = 120
 
 # Scan flops, then the grid
@@ -86,6 +86,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ECO on the routed database in place of the density fill, which this kit does not use
 export POST_DENSITY_FILL_TCL = $(DESIGN_HOME)/tools/eco.tcl
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ECO_TEST_SDC = $(DESIGN_HOME)/constraints/capture.sdc
 
 # Fill with filler cells alone, since decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
