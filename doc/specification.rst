@@ -496,3 +496,14 @@ planned 110,000 cells. Every accepted value gives more (134,542 cells at 40,
 not the cycle count: over 1,000 loss patterns at K = 640 with 672 symbols the
 reference model fails 21.3% of blocks with too many inactive columns at 40,
 0.5% at 56 and 0.1% at 64.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f187821. Synthesis of that RTL gives 134,935
+cells, 30,470 of them registers, and the floorplan measures a synthesized
+cell area of 2.506 mm2 (``make synth`` and ``make floorplan``, report
+``floorplan_outline.txt``). From this commit on, a change to the RTL needs a
+reason from a report, a review finding or a failing test, and its commit
+gives that reason. Review finding T4 is open at freeze and would be fixed
+under this rule.

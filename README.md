@@ -12,38 +12,42 @@ elimination in a flop array, and sends the K source symbols out over a second
 
 ## Status
 
-The figures below come from the layout of commit ec75806 (RTL, constraints
-and flow) and the whole sign-off run on it, recorded in
-[runs/06_second_route.rst](runs/06_second_route.rst). The design is **not
-signed off**: that run ended SIGNOFF FAIL with 25 checks passed and
-crossings, slack, clocks, electrical and record failed, and each of these
-misses now stands in `signoff/pending` with its figure.
+**RTL freeze is declared at commit f187821.** Synthesis of that RTL gives
+134,935 cells (30,470 registers) and a cell area of 2.506 mm2 at the
+floorplan. From here on an RTL change needs a reason from a report, a review
+finding or a failing test, given in its commit. The last RTL changes before
+freeze closed review rows T9, T10 and T11 (the crossings check's two unsafe
+reset-domain crossings in the register bridge, and a row degree that
+K > 42 S overflowed); review row T4 is still open.
 
-- **Closed:** the specification, interface, review tables and reference
-  model; the RTL at `ELIM_COLS` = 40 with its self-checking bench (twelve
-  runs) and two further benches (seven runs); the flow at full size from
-  synthesis through placement, clock trees, routing with no router
-  violation, the ECO stage and the GDS. In the whole sign-off run, lock,
-  design, size, structure, placement, grid, antenna, bench, equiv, coverage,
-  power, drc, macros, parasitics, corners, lvs, ir, gatesim, routing,
-  exceptions, sdc, constrained, rtl, mutants and goals pass. The project's checks for scan shift, reset, BIST
-  on the final netlist, macro clocks and idle power pass.
-- **Open:** slack and electrical in sign-off, because the router's
-  extraction, against which the ECO stage repairs, saw far lower slews on the
-  long write-data nets than the sign-off's; port skew in clocks; two unsafe
-  reset-domain crossings in the register bridge (review rows T10 and T11),
-  which leave the crossings check failing; the project's IR script, which
-  disagrees with the sign-off's drop check by about four to one; placed setup
-  of the output unit's select (met after the clock tree); the equivalence
-  proof by the project's own flow. Each stands in `signoff/pending` with its
-  figure.
-- **RTL freeze is not declared.** The fixes for T10 and T11 are RTL changes
-  that the crossings check asks for; freeze follows them.
+The design is **not signed off**. Two runs give the figures:
+
+- Run 06 (commit ec75806, the RTL before freeze, 40 um row gaps) had the
+  last **whole sign-off run**, [runs/06_second_route.rst](runs/06_second_route.rst):
+  SIGNOFF FAIL with 25 checks passed, among them drc, lvs, ir, gatesim,
+  equiv, rtl, routing, antenna, coverage and mutants.
+- Run 07 (commit 4453115, the frozen RTL, 120 um row gaps, ECO on extracted
+  wires), [runs/07_wide_gaps.rst](runs/07_wide_gaps.rst), had a **sign-off
+  subset** (crossings, slack, electrical, clocks) and the project's own
+  checks. Crossings now pass with no unlisted crossing, hold and recovery are
+  met in every mode, and port skew is within its limits. Slack fails with
+  -5.70 ns of setup in func at the slow corner, which the capture-mode hold
+  repair caused on the register port's crossing paths, and electrical with
+  105 slew and 24 load misses. Scan shift, the reset check, BIST on the
+  final netlist, macro clocks and idle power pass; the IR script fails
+  (VSS 11.89% at 1.25 times the load in the south-west corner).
+
+**Open**, each in `signoff/pending` with its figure: slack and electrical;
+the record of a whole run (`runs/signoff.csv`, written by a whole run with
+`make signoff SIGNOFF_ARGS=--record`, not yet made); the project's IR
+script; the equivalence proof by the project's own flow. No whole sign-off
+run has been made on the layout of run 07, so drc, lvs, ir, gatesim and the
+rest are not known for it.
 
 The floorplan starts at 58% of the area beside the macros instead of the
 specified 62%, because the 62% placement does not route through the macro
 rows ([runs/04_routability.rst](runs/04_routability.rst)); the die is
-6.971 mm2, inside the die plan of 7 mm2. `ELIM_COLS` is 40, the lowest
+6.973 mm2, inside the die plan of 7 mm2. `ELIM_COLS` is 40, the lowest
 accepted value, because every accepted value synthesizes above the planned
 110,000 cells ([runs/01_first_synthesis.rst](runs/01_first_synthesis.rst));
 at 5% overhead the reference model then fails 21% of K = 640 blocks with too
@@ -56,14 +60,14 @@ many inactive columns, against 0.1% at 64 columns.
 | decode cycles, K = 640 with 672 symbols | at most 45,000 | 38,412 | bench `+test=workload`, run 06 |
 | full BIST cycles, groups | at most 30,000, at most 4 | 21,593, 3 groups | bench `+test=bist`, run 06 |
 | BIST passes and reports a planted fault on the final netlist | required | pass; a stuck bit in TUP1 at address 165 reported as TUP1, address 165 | `make netlist-bist`, run 06 |
-| setup and hold in every mode | clean | not met: setup -6.31 ns and hold -1.18 ns in func at the slow corner, hold -1.44 ns in shift and capture, recovery -0.26 ns | `signoff run`, run 06 |
-| static IR drop | at most 2% at 1.25 times the heavier load (1.6% at the load in sign-off) | sign-off: VDD 0.72%, VSS 0.90% at the decode load, pass; the project's script: VDD 3.27%, VSS 4.75% at 1.25 times it, fail, not yet reconciled | `signoff run` and `make ir-drop`, run 06 |
-| idle cell power | at most 15% of full load | 12.3% (8.4 mW against 68.3 mW) | `make power`, run 06 |
-| chain lengths | within 1% | 1,880 to 1,881 flops, 0.05% | `make check-floorplan`, run 06 |
-| line and branch coverage | at least 90% | 99.47% of lines, 99.08% of branches | `signoff run --only coverage` on ec75806 |
+| setup and hold in every mode | clean | not met: setup -5.70 ns in func, mbist and tap at the slow corner, -0.21 ns in capture; hold and recovery met | `signoff run --only slack`, run 07 |
+| static IR drop | at most 2% at 1.25 times the heavier load (1.6% at the load in sign-off) | sign-off: VDD 0.72%, VSS 0.90% at the decode load, pass (run 06); the project's script: VDD 2.64%, VSS 11.89% at 1.25 times it, fail (run 07) | `signoff run`, run 06; `make ir-drop`, run 07 |
+| idle cell power | at most 15% of full load | 12.98% (8.48 mW) | `make power`, run 07 |
+| chain lengths | within 1% | 1,884 to 1,885 flops, 0.05% | `make check-floorplan`, run 07 |
+| line and branch coverage | at least 90% | 99.47% of lines, 99.08% of branches | `signoff run --only coverage` on 4453115 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (26 of 30, 19 of 20 with `--seed 2`) | `signoff run --only mutants` on f35321e |
-| cells | about 110,000 | 134,546 synthesized, 163,626 in the final layout | `make synth`, run 06 |
-| die area | within 7 mm2 | 6.971 mm2 (3,007.0 um x 2,318.2 um) | `make floorplan`, run 06 |
+| cells | about 110,000 | 134,935 synthesized | `make synth`, run 07 |
+| die area | within 7 mm2 | 6.973 mm2 (3,008.0 um x 2,318.2 um) | `make floorplan`, run 07 |
 
 ## Documents
 
