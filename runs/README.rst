@@ -75,3 +75,13 @@ mutant check is in `Mutant check and a simulation mismatch <03_mutant_harness.rs
      - 0
      - 3.26
      - `Second routed layout and whole sign-off <06_second_route.rst>`_
+   * - route-58c
+     - 4453115
+     - GDS, sign-off subset (crossings, slack, electrical, clocks)
+     - -5.696 (sign-off, func slow)
+     - -524.6 (sign-off, func slow)
+     - +0.023 (sign-off, every mode)
+     - 30,913
+     - 0
+     - 3.26
+     - `Wider row gaps, ECO on extracted wires, RTL freeze <07_wide_gaps.rst>`_
