@@ -90,9 +90,11 @@ sram-clock:
 # the project's own checks. Four jobs keep a whole run of this die inside the machine's
 # memory; one with eight ran out of it.
 SIGNOFF_JOBS ?= 4
+# Give --record to write the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/final/$(DESIGN).def
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff > build/signoff.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1; \
 	status=$$?; \
 	tail -3 build/signoff.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -74,7 +74,7 @@ route_drc() {
 }
 
 step model python3 model/selftest.py
-step signoff-function signoff run signoff/elmali_fec.toml --only lock,design,bench,mutants --out build/signoff-ci -j "$threads"
+step signoff-function signoff run signoff/elmali_fec.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j "$threads"
 step synthesis make THREADS="$threads" synth
 step floorplan make THREADS="$threads" floorplan
 step placement make THREADS="$threads" place
