@@ -98,9 +98,10 @@ the centre band found too few vertical tracks near the middle of the rows,
 since Metal2 and Metal4 cross a row only beside its macros: they ran round
 the whole macro group, up to 8 mm for a 0.5 mm connection, and the routed
 design had 1,524 slew and load misses and a setup slack of -7.5 ns at the
-slow corner before the ECO stage. With 120 um gaps, the same passages
-moved from the core's edges to the middle of the rows, the misses fell to 67
-and the slack to -0.77 ns (run 07).
+slow corner before the ECO stage. With 120 um gaps the passages move from
+the core's edges to the middle of the rows, and a trial route of the same
+netlist had 67 misses and -0.77 ns before the ECO stage, timed with the
+functional constraints on extracted wires (run 07).
 
 Channel tracks
 --------------
