@@ -65,7 +65,7 @@ many inactive columns, against 0.1% at 64 columns.
 | idle cell power | at most 15% of full load | 12.98% (8.48 mW) | `make power`, run 07 |
 | chain lengths | within 1% | 1,884 to 1,885 flops, 0.05% | `make check-floorplan`, run 07 |
 | line and branch coverage | at least 90% | 99.47% of lines, 99.08% of branches | `signoff run --only coverage` on 4453115 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (26 of 30, 19 of 20 with `--seed 2`) | `signoff run --only mutants` on f35321e |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 on the default draw | `signoff run --only mutants` on 4453115 (frozen RTL) |
 | cells | about 110,000 | 134,935 synthesized | `make synth`, run 07 |
 | die area | within 7 mm2 | 6.973 mm2 (3,008.0 um x 2,318.2 um) | `make floorplan`, run 07 |
 
