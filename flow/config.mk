@@ -10,7 +10,8 @@ MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # Netlist and constraints
 export SYNTH_HIERARCHICAL = 0
-export SDC_FILE = $(DESIGN_HOME)/constraints/flow.sdc
+# The functional constraints load with each stage; the repair hooks add the other modes
+export SDC_FILE = $(DESIGN_HOME)/constraints/func.sdc
 export DESIGN_HOME
 
 # Corners, macro views in both
@@ -23,10 +24,9 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(MACROS),$(SRAM_HOME)/lib/$(macro)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_HOME)/lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_HOME)/gds/$(macro).gds)
 
-# Floorplan: 58% of the area beside the macros, 1.3:1. The starting 62% placed at 78% and
-# does not route through the macro rows; 58% gives a die of 6.97 mm2, inside the die plan.
+# Floorplan: 62% of the area beside the macros, 1.3:1
 export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/floorplan.tcl
-export FLOORPLAN_UTILIZATION = 58
+export FLOORPLAN_UTILIZATION = 62
 export FLOORPLAN_ASPECT_RATIO = 1.3
 export FLOORPLAN_MARGIN = 10
 export MAKE_TRACKS = $(DESIGN_HOME)/flow/tracks.tcl
@@ -43,10 +43,11 @@ export PRE_PDN_TCL = $(DESIGN_HOME)/flow/scan_insert.tcl
 export PDN_TCL = $(DESIGN_HOME)/flow/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_HOME)/flow/power_taps.tcl
 
-# Placement: capture flops at the macro pins, the chains stitched after the first pass,
-# pins by side, reset trees, and timing repair after legalization
+# Placement: port flops at the macro pins and at the symbol ports, the chains stitched
+# after the first pass, pins by side, reset trees, and timing repair after legalization
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/flow/capture_flops.tcl
-export CAPTURE_STRIP_ROWS = 6
+export CAPTURE_STRIP_ROWS = 10
+export PORT_STRIP_WIDTH = 40
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/pins.tcl
@@ -74,7 +75,6 @@ export PRE_CTS_TCL = $(DESIGN_HOME)/flow/clock_gates.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/cts_repair.tcl
-export LAYOUT_SDC = $(DESIGN_HOME)/constraints/flow.sdc
 
 # Routing with antenna repair after global and detailed routing. The repairs on global
 # routes add buffers that the macro rows' passages have no tracks for, so they are left
@@ -86,7 +86,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ECO on the routed database in place of the density fill, which this kit does not use
 export POST_DENSITY_FILL_TCL = $(DESIGN_HOME)/tools/eco.tcl
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-export ECO_TEST_SDC = $(DESIGN_HOME)/constraints/capture.sdc
 
 # Fill with filler cells alone, since decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,14 +1,16 @@
 # Timing repair against the built tree
 
-# Read the constraints again with the tree built, so that the port delays count from the
+# Read every mode again with the tree built, so that the port delays count from the
 # mean clock arrival at the registers
 set ::clock_tree_built 1
-source $::env(LAYOUT_SDC)
+source $::env(DESIGN_HOME)/flow/modes.tcl
 estimate_parasitics -placement
+report_scene_slacks tree
 
-# Repair setup and hold at both corners, then legalize
+# Buffer the nets whose loads moved with the tree, among them the clock gates' test
+# enables, then repair setup and hold in every scene and legalize
+repair_design_helper
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_scene_slacks repaired
