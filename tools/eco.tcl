@@ -1,9 +1,8 @@
 # ECO on the routed database
 
-# Time the routed wires with the tree built
+# Time the routed wires in every mode with the tree built
 set ::clock_tree_built 1
-source $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
+source $::env(DESIGN_HOME)/flow/modes.tcl
 
 # Report slack and limits on the extracted wires. The extraction reaches the timer only
 # with -for_timing; without it the timer and the repairs fell back to placement estimates,
@@ -11,8 +10,7 @@ set_propagated_clock [all_clocks]
 proc eco_report {title} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
   puts "ECO: $title"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
+  report_scene_slacks $title
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_limits_$title.rpt
   puts "ECO: [exec grep -c VIOLATED $::env(REPORTS_DIR)/eco_limits_$title.rpt] slew and load misses $title"
@@ -26,25 +24,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair slew and load limits and hold on the routed parasitics. Setup is met after
-# routing, and a setup pass here moved thousands of cells in the crowded channels,
-# whose nets then left shorts when they were routed again.
+# Repair slew and load limits, setup and hold on the routed parasitics, in every scene
+# at once, so that no hold buffer breaks another mode's setup. Setup moves no cells: a
+# pass that did moved thousands in the crowded channels, whose nets then left shorts
+# when they were routed again.
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_cell_moves
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
-
-# Repair hold once more with the capture constraints in scenes of their own. There
-# core_clk and reg_clk are one tester clock, so the register port's paths into core_clk
-# flops, which the functional constraints bound as crossings, need hold buffers; the
-# same paths in shift have the same hold check.
-read_sdc -mode capture $::env(ECO_TEST_SDC)
-set_propagated_clock [all_clocks]
-define_scene capture_slow -mode capture -liberty $::env(SLOW_LIB_FILES)
-define_scene capture_fast -mode capture -liberty $::env(FAST_LIB_FILES)
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
 detailed_placement
 

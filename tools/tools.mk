@@ -15,7 +15,7 @@ SYNTH_ENV = DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS)
   STDCELL_LEF=$(IHP_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   MACRO_LEFS="$(foreach m,$(MACRO_NAMES),$(IHP_REFS)/sg13g2_sram/lef/$(m).lef)" \
   SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*" \
-  RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc
+  RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/synthesis.sdc
 
 $(SYNTH_DIR)/$(DESIGN).v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
@@ -29,10 +29,10 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
   -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(DESIGN).v constraints/flow.sdc
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(DESIGN).v constraints/func.sdc
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_DIR)/$(DESIGN).v $(FLOW_RESULTS)/1_2_yosys.v
-	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Write a stage's database as DEF
 define write_def
