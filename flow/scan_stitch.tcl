@@ -164,17 +164,33 @@ puts $scandef "END DESIGN"
 close $scandef
 utl::info FLW 921 "Scan: $total flops on $chain_count chains, $lockups lockup latches."
 
-# Give scan_en a buffer tree over the flops in placement order, then its other loads
+# Give scan_en a buffer tree over the flops in placement order. Its other loads, the
+# clock gates' test enables, stay on a net of their own that repair buffers once the
+# gates stand where the clock trees need them; a fixed tree gave them the last leaves,
+# each spread over the die.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set loads {}
 foreach member $order {
   lappend loads [[lindex $member 0] findITerm SCE]
 }
+set side_net [odb::dbNet_create $block scan_en_gates]
+set side_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] scan_en_gates_buffer]
+[$side_buffer findITerm A] connect $scan_enable
+[$side_buffer findITerm X] connect $side_net
+set side_count 0
 foreach iterm [$scan_enable getITerms] {
+  if {$iterm eq [$side_buffer findITerm A]} {
+    continue
+  }
   if {[[$iterm getMTerm] getName] ne "SCE" || ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-    lappend loads $iterm
+    $iterm disconnect
+    $iterm connect $side_net
+    incr side_count
   }
 }
+$side_buffer setLocation [expr {[[$block getCoreArea] xMin] + 50 * [$block getDbUnitsPerMicron]}] [[$block getCoreArea] yMin]
+$side_buffer setPlacementStatus PLACED
+utl::info FLW 922 "Scan: $side_count other scan_en loads on their own net."
 build_buffer_tree $scan_enable $loads scan_en_tree
 
 # Connect the supplies of the new cells
