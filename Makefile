@@ -105,7 +105,7 @@ picture: doc/layout.png
 
 doc/layout.png: $(BUILD)/final/$(DESIGN).def scripts/picture.tcl
 	LEF_FILES="$(PLATFORM_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_splash scripts/picture.tcl
+	  $(OPENROAD) -gui -no_splash scripts/picture.tcl
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(BUILD)/place/$(DESIGN).def

@@ -5,9 +5,12 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-# Show cells, macros and the Metal5 wiring, without the supplies and the cells' pins
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal5" visible true
+# Show macros, cells and the signal routing. Hide the TopMetal straps, which cover most
+# of the die, and the supplies on the lower layers.
+gui::set_display_controls "Layers/*" visible true
+foreach layer {TopVia1 TopMetal1 TopVia2 TopMetal2} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true

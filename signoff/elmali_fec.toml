@@ -54,8 +54,8 @@ extra_rules = false
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
-sources.VDD = [["TopMetal1", 756.72, 584.955], ["TopMetal1", 2250.0, 584.955], ["TopMetal1", 1503.36, 1158.57], ["TopMetal1", 756.72, 1732.185], ["TopMetal1", 2250.0, 1732.185]]
-sources.VSS = [["TopMetal1", 715.24, 604.955], ["TopMetal1", 2208.52, 604.955], ["TopMetal1", 1461.88, 1178.57], ["TopMetal1", 715.24, 1752.185], ["TopMetal1", 2208.52, 1752.185]]
+sources.VDD = [["TopMetal1", 741.84, 573.615], ["TopMetal1", 2205.42, 573.615], ["TopMetal1", 1473.63, 1135.89], ["TopMetal1", 741.84, 1698.165], ["TopMetal1", 2205.42, 1698.165]]
+sources.VSS = [["TopMetal1", 701.185, 593.615], ["TopMetal1", 2164.765, 593.615], ["TopMetal1", 1432.975, 1155.89], ["TopMetal1", 701.185, 1718.165], ["TopMetal1", 2164.765, 1718.165]]
 
 [[extra_bench]]
 top = "elmali_fec_extra_tb"
