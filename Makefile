@@ -15,6 +15,7 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 include tools/tools.mk
 include tools/netlist_sims.mk
 include tools/power.mk
+include tools/routed.mk
 
 .PHONY: synth floorplan place cts route final own-checks sram-clock signoff picture check-floorplan early equivalence placed-timing congestion routability model bench ci
 

@@ -85,6 +85,8 @@ step floorplan-check make check-floorplan
 step clock-tree make THREADS="$threads" cts
 step routing make THREADS="$threads" route
 step route-drc route_drc
+step eco-stage make THREADS="$threads" final
+step routed-checks make THREADS="$threads" routed-checks
 step equivalence make THREADS="$threads" equivalence
 
 echo "ci: misses listed in signoff/pending:${listed:- none}"
