@@ -1,6 +1,6 @@
-# Power and IR drop recipes
+# Power and IR workload recipes
 
-.PHONY: power ir-drop
+.PHONY: power ir-drop ir-drop-selftest
 
 ODB ?= $(FLOW_RESULTS)/3_place.odb
 POWER_DIR = build/power
@@ -94,26 +94,41 @@ power: $(foreach w,$(POWER_WINDOWS),$(POWER_DIR)/$(w)/power.json)
 	  --idle-limit-pct 15 --min-annotated-pct 90 > $(POWER_DIR)/power.txt; \
 	status=$$?; cat $(POWER_DIR)/power.txt; exit $$status
 
-# Static drop at 1.25 times the heavier load, scaled from the drop at 1.0 since the drop is linear in
-# current. Each feed point is a square of 2.2 um on its TopMetal1 strap, smaller than the strap, which keeps
-# the current's entry narrow as a single TopMetal2 via array would.
-IR_SCALE = 1.25
-IR_LIMIT_PCT = 2
-IR_SOURCE_UM = 2.2
+# The sign-off judges the static drop at its workload, so that workload must be the heavier of
+# decode and BIST
 IR_CONFIG = signoff/$(DESIGN).toml
+IR_WINDOWS = busy bist
+IR_SELFTEST_DIR = $(POWER_DIR)/ir_selftest
+ir_window = --window $(1) $(2) $(POWER_RUN_$(1)) $(POWER_FIGURES_$(1))
 
-ir-drop: $(foreach w,$(POWER_WINDOWS),$(POWER_DIR)/$(w)/power.json)
-	rm -rf $(POWER_DIR)/ir
-	mkdir -p $(POWER_DIR)/ir
-	load="$$(python3 scripts/power/power_check.py --busy $(POWER_DIR)/busy --idle $(POWER_DIR)/idle \
-	  --bist $(POWER_DIR)/bist --heavier)" || exit 1; \
-	echo "ir-drop: heavier load is window $$load"; \
-	python3 scripts/power/ir_check.py --config $(IR_CONFIG) --liberty $(POWER_CELL_LIB) \
-	  --ground VSS sources --out-dir $(POWER_DIR)/ir --size-um $(IR_SOURCE_UM) || exit 1; \
-	if [ "$$load" = bist ]; then sdc=$(POWER_SDC_bist); else sdc=$(POWER_SDC_busy); fi; \
-	$(POWER_ENV) SDC_FILE=$$sdc SAIF_FILE=$(POWER_DIR)/$$load/activity.saif SOURCE_DIR=$(POWER_DIR)/ir \
-	  $(LAYOUT_TOOL) -threads $(POWER_THREADS) -exit scripts/power/ir_drop.tcl \
-	  > $(POWER_DIR)/ir/ir_drop.log 2>&1 || (tail -20 $(POWER_DIR)/ir/ir_drop.log; exit 1); \
-	grep -E "^ir_drop|^Net|^Total power|^Worstcase IR|^Average IR" $(POWER_DIR)/ir/ir_drop.log; \
-	python3 scripts/power/ir_check.py --config $(IR_CONFIG) --liberty $(POWER_CELL_LIB) \
-	  --ground VSS judge --voltage-dir $(POWER_DIR)/ir --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT)
+ir-drop: $(foreach w,$(IR_WINDOWS),$(POWER_DIR)/$(w)/power.json)
+	python3 scripts/power/ir_workload.py --config $(IR_CONFIG) --runs $(POWER_DIR)/runs \
+	  $(foreach w,$(IR_WINDOWS),$(call ir_window,$(w),$(POWER_DIR)/$(w)))
+
+# A configuration that names the lighter window, and the two windows' figures swapped, must both fail
+ir-drop-selftest: $(foreach w,$(IR_WINDOWS),$(POWER_DIR)/$(w)/power.json)
+	rm -rf $(IR_SELFTEST_DIR)
+	mkdir -p $(IR_SELFTEST_DIR)/busy $(IR_SELFTEST_DIR)/bist
+	sed -e 's/^workload = .*/workload = "test=$(POWER_RUN_bist)"/' \
+	  -e 's/^from_ns = .*/from_ns = "$(word 1,$(POWER_FIGURES_bist))"/' \
+	  -e 's/^to_ns = .*/to_ns = "$(word 2,$(POWER_FIGURES_bist))"/' $(IR_CONFIG) > $(IR_SELFTEST_DIR)/lighter.toml
+	cp $(POWER_DIR)/busy/power.json $(POWER_DIR)/busy/power.log $(IR_SELFTEST_DIR)/bist/
+	cp $(POWER_DIR)/bist/power.json $(POWER_DIR)/bist/power.log $(IR_SELFTEST_DIR)/busy/
+	status=0; \
+	for case in lighter swapped; do \
+	  if [ $$case = lighter ]; then \
+	    config=$(IR_SELFTEST_DIR)/lighter.toml; busy=$(POWER_DIR)/busy; bist=$(POWER_DIR)/bist; \
+	  else \
+	    config=$(IR_CONFIG); busy=$(IR_SELFTEST_DIR)/busy; bist=$(IR_SELFTEST_DIR)/bist; \
+	  fi; \
+	  python3 scripts/power/ir_workload.py --config $$config --runs $(POWER_DIR)/runs \
+	    $(call ir_window,busy,$$busy) $(call ir_window,bist,$$bist) > $(IR_SELFTEST_DIR)/$$case.txt; \
+	  judged=$$?; \
+	  grep "^ir_workload: FAIL" $(IR_SELFTEST_DIR)/$$case.txt; \
+	  if [ $$judged -ne 0 ] && grep -q "^IR WORKLOAD FAIL" $(IR_SELFTEST_DIR)/$$case.txt; then \
+	    echo "ir-drop-selftest: PASS, the $$case case fails as it must"; \
+	  else \
+	    echo "ir-drop-selftest: FAIL, the $$case case was not failed"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
