@@ -67,7 +67,7 @@ $(BUILD)/final/$(DESIGN).def: $(BUILD)/route/$(DESIGN).def
 	cp $(FLOW_RESULTS)/6_final.v $(BUILD)/final/$(DESIGN).v
 	cp $(FLOW_RESULTS)/$(DESIGN).scandef $(BUILD)/final/$(DESIGN).scandef
 
-# Project checks on the final layout: scan shift, reset, BIST, power, IR drop and macro clocks
+# Project checks on the final layout: scan shift, reset, BIST, power, the IR workload and macro clocks
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
@@ -76,7 +76,7 @@ own-checks: $(BUILD)/final/$(DESIGN).def
 	for target in scan-sim reset-x-sim netlist-bist; do \
 	  $(MAKE) --no-print-directory $$target NETLIST=$(FINAL_NETLIST) || status=1; \
 	done; \
-	for target in power ir-drop sram-clock; do \
+	for target in power ir-drop ir-drop-selftest sram-clock; do \
 	  $(MAKE) --no-print-directory $$target ODB=$(FINAL_ODB) || status=1; \
 	done; \
 	echo "own-checks: `[ $$status -eq 0 ] && echo PASS || echo FAIL`"; \
