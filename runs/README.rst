@@ -10,7 +10,10 @@ of route-58b is the sign-off's, marked so.
 Overflow is the global router's count of tracks short of the derated
 capacity; DRC is the router's count after detailed routing. Area is the
 standard-cell area, macros and fillers excluded. The record of the
-mutant check is in `Mutant check and a simulation mismatch <03_mutant_harness.rst>`_.
+mutant check is in `Mutant check and a simulation mismatch <03_mutant_harness.rst>`_,
+and that of the routed-design checks and the IR workload on the final
+database of route-58c in `Routed-design checks and the IR workload on run 07
+<routed_checks.rst>`_.
 
 .. list-table::
    :header-rows: 1

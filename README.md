@@ -40,7 +40,7 @@ The design is **not signed off**. Two runs give the figures:
   that the sign-off's workload is the heavier load (decode at 85.37 mW
   against BIST at 51.75 mW on this layout). The routed-design checks on this
   layout ([runs/routed_checks.rst](runs/routed_checks.rst)) find the setup
-  miss in func, mbist and tap (-5.40 ns on the router's extraction) and
+  miss in func, mbist and tap (-5.40 ns in this check) and
   unconstrained endpoints in every mode.
 
 **Open**, each in `signoff/pending` with its figure: slack and electrical;
