@@ -30,6 +30,7 @@ module core_regs #(
   output reg [15:0]        set_j,
   input                    set_taken,
   output reg               bist_lock,
+  input                    block_pending,
   input                    block_busy,
   input      [3:0]         phase,
 
@@ -166,10 +167,11 @@ module core_regs #(
   end
 
   // Arbitrate BIST starts against blocks. The decision is taken in the cycle after the request, with the lock
-  // already high. The decoder starts no block while the lock is high, and a block that started in the request
-  // cycle shows as set_taken in the deciding cycle.
+  // already high. in_ready falls a cycle after the lock, so a first beat can still be taken in the deciding
+  // cycle. block_pending shows such a beat and any earlier one whose block has not started, and the start is
+  // then refused.
   wire       start_request = (command_write & bus_wdata[1]) | (tap_request_sync & ~tap_request_seen);
-  wire       block_now     = block_busy | set_taken;
+  wire       block_now     = block_busy | set_taken | block_pending;
   reg  [1:0] bist_state;
 
   always @(posedge clk or negedge rst_n) begin

@@ -153,6 +153,7 @@ module elmali_fec #(
   wire [15:0]        set_j;
   wire               set_taken;
   wire               bist_lock;
+  wire               block_pending;
   wire               block_busy;
   wire [3:0]         phase;
   wire               result_valid;
@@ -202,6 +203,7 @@ module elmali_fec #(
     .set_j             (set_j),
     .set_taken         (set_taken),
     .bist_lock         (bist_lock),
+    .block_pending     (block_pending),
     .block_busy        (block_busy),
     .phase             (phase),
     .result_valid      (result_valid),
@@ -338,6 +340,7 @@ module elmali_fec #(
     .set_j           (set_j),
     .set_taken       (set_taken),
     .bist_lock       (bist_lock),
+    .block_pending   (block_pending),
     .block_busy      (block_busy),
     .phase           (phase),
     .result_valid    (result_valid),

@@ -32,6 +32,7 @@ module fec_core #(
   input  [15:0]         set_j,
   output                set_taken,
   input                 bist_lock,
+  output                block_pending,
   output reg            block_busy,
   output reg [3:0]      phase,
   output reg            result_valid,
@@ -207,6 +208,7 @@ module fec_core #(
   wire         nb_last;
   wire [5:0]   nb_degree;
   wire         tuple_tup_en;
+  wire         start_tables_valid;
 
   // Hand the tuple generator to the output unit in the output phase
   wire output_owns_tuples = (phase == PHASE_OUTPUT);
@@ -244,7 +246,7 @@ module fec_core #(
     .in_id           (in_id),
     .in_first        (in_first),
     .in_last         (in_last),
-    .tables_valid    (tables_valid),
+    .tables_valid    (start_tables_valid),
     .set_waiting     (set_waiting),
     .bist_lock       (bist_lock),
     .block_in_flight (block_busy),
@@ -720,8 +722,14 @@ module fec_core #(
   reg         first_seen;
   reg  [31:0] cycle_count;
 
-  wire first_beat = in_valid & in_ready & in_first & ~block_busy & ~bist_lock;
+  wire first_beat = in_valid & in_ready & in_first & ~block_busy;
   wire last_beat = out_valid & out_ready & out_last;
+
+  // A first beat taken at the pins commits its block. BIST is refused from that cycle until the block
+  // starts, and the block starts even if TABLES_VALID has been cleared since, so that no taken beat waits
+  // in the intake through BIST or a table reload.
+  assign block_pending = first_beat | first_seen;
+  assign start_tables_valid = tables_valid | first_seen;
 
   // Memory groups used by each phase
   function [6:0] groups_of;
@@ -795,8 +803,6 @@ module fec_core #(
       end else if (first_seen | block_busy) begin
         cycle_count <= cycle_count + 32'd1;
       end
-      if (bist_lock & ~block_busy)
-        first_seen <= 1'b0;
 
       // start the next unit two cycles after its phase is entered
       if (launching) begin

@@ -26,6 +26,7 @@ module fec_core #(
   input  [15:0]  set_j,
   output reg     set_taken,
   input          bist_lock,
+  output         block_pending,
   output reg     block_busy,
   output [3:0]   phase,
   output reg     result_valid,
@@ -92,7 +93,8 @@ module fec_core #(
   assign {tup_clk_en, tup_en, tup_addr} = '0;
   assign {out_valid, out_data, out_first, out_last} = '0;
 
-  // Block: intake until in_last, then a fixed decode time; like the decoder, no block starts while bist_lock is high
+  // Block: intake until in_last, then a fixed decode time. Like the decoder, a first beat taken in the cycle that
+  // bist_lock rises still starts its block and shows as block_pending, so that the BIST start is refused.
   reg        intake;
   reg [15:0] beats;
   reg [7:0]  countdown;
@@ -100,6 +102,8 @@ module fec_core #(
   reg [9:0]  block_k;
 
   wire accept = in_valid & in_ready;
+
+  assign block_pending = accept & in_first & ~block_busy;
 
   assign phase           = intake ? 4'd1 : (block_busy ? 4'd7 : 4'd0);
   assign result_code     = 4'd1;
@@ -126,7 +130,7 @@ module fec_core #(
       if (block_busy) begin
         cycles <= cycles + 32'd1;
       end
-      if (accept & ~block_busy & in_first & ~bist_lock) begin
+      if (accept & ~block_busy & in_first) begin
         block_busy <= 1'b1;
         intake     <= 1'b1;
         set_taken  <= 1'b1;
