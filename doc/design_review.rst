@@ -183,11 +183,17 @@ same way. Its findings are the rows T1 to T8.
      - handshake bench run ``tables_cleared``, which fails on the earlier RTL
    * - T4
      - ``in_ready`` follows the BIST lock and ``TABLES_VALID`` one cycle late,
-       so one first beat offered in the cycle BIST is decided is taken and held
-       through BIST, and the block's ``CYCLES`` then counts from that beat.
+       so a first beat taken in the cycle BIST is decided, or one or two
+       cycles before it, is held in the intake through BIST, and the block's
+       ``CYCLES`` then leaves out the wait. A first beat taken in the cycle
+       ``TABLES_VALID`` falls, or one or two cycles before it, is held in the
+       same way until the bit is set again.
      - low
-     - Open; the block decodes correctly after the tables are reloaded.
-     - none yet
+     - A taken first beat commits its block. The BIST decision counts it as a
+       block in flight from the cycle it is taken, so the start is refused and
+       the block starts, and the block also starts if ``TABLES_VALID`` has
+       been cleared since. The interface states both rules.
+     - second bench run ``bist_first_beat``
    * - T5
      - A beat offered right after the beat with ``in_last`` is taken while the
        block decodes.

@@ -217,8 +217,10 @@ beats and complete.
 
 While no block is in flight, beats without ``in_first`` are taken and
 discarded. A beat with ``in_first`` starts the block: the waiting parameter
-set becomes the block's context and is no longer waiting. ``in_first`` inside
-a block has no effect. The block is in flight from its first beat until its
+set becomes the block's context and is no longer waiting. Once that beat is
+taken, the block starts even if a BIST start or the clearing of
+``TABLES_VALID`` meets it (see Tables and BIST). ``in_first`` inside a block
+has no effect. The block is in flight from its first beat until its
 last output beat, or until its result is written if it fails.
 
 Symbols that are not admitted (see the specification) are taken at full rate
@@ -420,14 +422,22 @@ clear and no block is in flight; otherwise they are ignored. The host loads
 both tables and then writes 1 to ``CONTROL.TABLES_VALID``. BIST start, test
 mode and a core reset clear the bit.
 
+``in_ready`` falls one cycle after ``TABLES_VALID`` is cleared by a
+``CONTROL`` write or by test mode. A block whose first beat is taken before
+``in_ready`` falls starts and decodes with the tables as they are loaded, and
+no later block starts until the bit is set again.
+
 BIST
 ~~~~
 
 BIST is started by ``COMMAND.BIST_START`` or by the TAP's ``MBIST_CTRL``. The
-core decides: with no block in flight the start is taken, in the same cycle
-``in_ready`` is held low, ``TABLES_VALID`` is cleared and ``BIST_REFUSED`` is
-cleared. With a block in flight the start is refused, ``BIST_REFUSED`` is set,
-and the block and ``TABLES_VALID`` are unchanged. A start while BIST runs has
+core decides in the cycle after the start reaches it. With a block in flight,
+counted from the cycle in which its first beat is taken, the start is refused:
+``BIST_REFUSED`` is set, and the block and ``TABLES_VALID`` are unchanged. A
+first beat taken in the deciding cycle itself refuses the start in the same
+way. Otherwise the start is taken: ``in_ready`` is low from the next cycle on
+and stays low while BIST runs, and ``TABLES_VALID`` and ``BIST_REFUSED`` are
+cleared. No beat is taken and held through BIST. A start while BIST runs has
 no effect. Starts from the register port and the TAP in the same cycle are one
 start.
 
@@ -457,6 +467,10 @@ Order of requests that meet
      - one start
    * - BIST start during a block
      - refused, ``BIST_REFUSED`` set
+   * - BIST start decided in the cycle a block's first beat is taken
+     - refused, ``BIST_REFUSED`` set; the block starts
+   * - ``TABLES_VALID`` cleared in the cycle a block's first beat is taken
+     - the block starts and completes; no later block starts
    * - a symbol after the lists are full
      - taken and discarded, counted in ``DROPPED``
    * - a block arriving while one decodes

@@ -18,7 +18,8 @@ floorplan. From here on an RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit. The last RTL changes before
 freeze closed review rows T9, T10 and T11 (the crossings check's two unsafe
 reset-domain crossings in the register bridge, and a row degree that
-K > 42 S overflowed); review row T4 is still open.
+K > 42 S overflowed). Review row T4 (a first beat held through BIST) was
+fixed after freeze under that rule.
 
 The design is **not signed off**. Two runs give the figures:
 
