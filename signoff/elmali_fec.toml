@@ -60,7 +60,8 @@ sources.VSS = [["TopMetal1", 715.24, 604.955], ["TopMetal1", 2208.52, 604.955], 
 [[extra_bench]]
 top = "elmali_fec_extra_tb"
 files = ["tb/elmali_fec_monitor.sv", "tb/elmali_fec_extra_tb.sv"]
-plusargs = ["+test=host_parameters", "+test=full_core", "+test=tap_paths", "+test=bist_faults", "+test=bist_race"]
+plusargs = ["+test=host_parameters", "+test=full_core", "+test=tap_paths", "+test=bist_faults", "+test=bist_race",
+            "+test=bist_first_beat"]
 
 [[coverage.exclude]]
 module = "bist_ctrl"
