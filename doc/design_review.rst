@@ -194,7 +194,8 @@ same way. Its findings are the rows T1 to T8.
        block in flight from the cycle it is taken, so the start is refused and
        the block starts, and the block also starts if ``TABLES_VALID`` has
        been cleared since. The interface states both rules.
-     - second bench run ``bist_first_beat``
+     - second bench run ``bist_first_beat``, which fails on the earlier RTL;
+       the ``TABLES_VALID`` case is not yet covered by a bench run
    * - T5
      - A beat offered right after the beat with ``in_last`` is taken while the
        block decodes.
