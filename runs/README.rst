@@ -80,11 +80,12 @@ database of route-58c in `Routed-design checks and the IR workload on run 07
      - `Second routed layout and whole sign-off <06_second_route.rst>`_
    * - route-58c
      - 4453115
-     - GDS, sign-off subset (crossings, slack, electrical, clocks)
+     - GDS, whole sign-off (fails ir, goals, record; open slack, electrical)
      - -5.696 (sign-off, func slow)
      - -524.6 (sign-off, func slow)
      - +0.023 (sign-off, every mode)
      - 30,913
      - 0
      - 3.26
-     - `Wider row gaps, ECO on extracted wires, RTL freeze <07_wide_gaps.rst>`_
+     - `Wider row gaps, ECO on extracted wires, RTL freeze <07_wide_gaps.rst>`_,
+       `Whole sign-off of run 07 <08_signoff_of_run_07.rst>`_
