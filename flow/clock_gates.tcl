@@ -31,7 +31,3 @@ if {$moved == 0} {
 # Legalize them before the tree is built
 detailed_placement
 
-# Time every mode while the trees are built. In capture and shift, core_clk and reg_clk
-# are one tester clock, so the reg_clk tree is built to wait for core_clk's instead of
-# leaving the difference to hold buffers on the crossing paths.
-source $::env(DESIGN_HOME)/flow/modes.tcl
