@@ -54,8 +54,8 @@ extra_rules = false
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
-sources.VDD = [["TopMetal1", 741.84, 573.615], ["TopMetal1", 2205.42, 573.615], ["TopMetal1", 1473.63, 1135.89], ["TopMetal1", 741.84, 1698.165], ["TopMetal1", 2205.42, 1698.165]]
-sources.VSS = [["TopMetal1", 701.185, 593.615], ["TopMetal1", 2164.765, 593.615], ["TopMetal1", 1432.975, 1155.89], ["TopMetal1", 701.185, 1718.165], ["TopMetal1", 2164.765, 1718.165]]
+sources.VDD = [["TopMetal1", 757.2, 584.955], ["TopMetal1", 2251.38, 584.955], ["TopMetal1", 1504.29, 1158.57], ["TopMetal1", 757.2, 1732.185], ["TopMetal1", 2251.38, 1732.185]]
+sources.VSS = [["TopMetal1", 715.695, 604.955], ["TopMetal1", 2209.875, 604.955], ["TopMetal1", 1462.785, 1178.57], ["TopMetal1", 715.695, 1752.185], ["TopMetal1", 2209.875, 1752.185]]
 
 [[extra_bench]]
 top = "elmali_fec_extra_tb"
