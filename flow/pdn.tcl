@@ -17,14 +17,19 @@ set core_bottom [expr {[$core yMin] / $dbu}]
 set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
 
-# Space the TopMetal1 pairs so that a VDD strap is centred on each quarter of the core
-# width, where the chip's straps are tapped; the offset places a strap's centre. The block is fed at five points a rail, so the
-# straps are 26 um wide to spread the current: at the decode load the worst static drop
-# of the clock-tree database was 39 mV with 2.2 um straps and 21 mV with 26 um. They
-# bring TopMetal1 to 60% of the die, inside the kit's density window of 25% to 70%.
+# Space the TopMetal1 pairs evenly from 28 um inside each edge of the core, so that a
+# full strap of each net runs beside the macro rows at both ends. An offset that centred
+# a VDD strap on each quarter left the westmost VSS strap as pieces beside the south
+# rows, fed only along Metal1 rails, and the drop there was 2.2% on VSS (run 07). The
+# feed points take the nearest strap of their net. The block is fed at five points a
+# rail, so the straps are 26 um wide to spread the current: at the decode load the worst
+# static drop of the clock-tree database was 39 mV with 2.2 um straps and 21 mV with
+# 26 um. They bring TopMetal1 to 60% of the die, inside the kit's density window of 25%
+# to 70%.
 set strap_width 26.0
-set strap_pitch [expr {0.01 * round(100 * $core_width / 36)}]
-set strap_offset [expr {0.01 * round(100 * fmod($core_width / 4, $strap_pitch))}]
+set strap_edge 28.0
+set strap_pitch [expr {0.01 * round(100 * ($core_width - 2 * $strap_edge) / 35.5)}]
+set strap_offset $strap_edge
 
 # Standard-cell grid: Metal1 rails and TopMetal1 straps
 define_pdn_grid -name core_grid -voltage_domains CORE

@@ -54,8 +54,8 @@ extra_rules = false
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
-sources.VDD = [["TopMetal1", 757.2, 584.955], ["TopMetal1", 2251.38, 584.955], ["TopMetal1", 1504.29, 1158.57], ["TopMetal1", 757.2, 1732.185], ["TopMetal1", 2251.38, 1732.185]]
-sources.VSS = [["TopMetal1", 715.695, 604.955], ["TopMetal1", 2209.875, 604.955], ["TopMetal1", 1462.785, 1178.57], ["TopMetal1", 715.695, 1752.185], ["TopMetal1", 2209.875, 1752.185]]
+sources.VDD = [["TopMetal1", 781.57, 584.955], ["TopMetal1", 2268.55, 584.955], ["TopMetal1", 1525.06, 1158.57], ["TopMetal1", 781.57, 1732.185], ["TopMetal1", 2268.55, 1732.185]]
+sources.VSS = [["TopMetal1", 740.265, 604.955], ["TopMetal1", 2227.245, 604.955], ["TopMetal1", 1483.755, 1178.57], ["TopMetal1", 740.265, 1752.185], ["TopMetal1", 2227.245, 1752.185]]
 
 [[extra_bench]]
 top = "elmali_fec_extra_tb"
