@@ -113,6 +113,33 @@ def delay_clocks(statements, instances, buffers):
     print(f"variant: {count // 2} of {count} clock pins behind {buffers} buffers")
 
 
+# Find an instance by its name, with or without the escape
+def find_instance(instances, name):
+    for index, (cell, instance, pins) in instances.items():
+        if instance.lstrip("\\") == name.lstrip("\\"):
+            return index
+    sys.exit(f"no instance {name}")
+
+
+# Give one instance another cell with the same pins
+def change_cell(statements, instances, name, new_cell):
+    index = find_instance(instances, name)
+    old_cell = instances[index][0]
+    statements[index] = statements[index].replace(old_cell, new_cell, 1)
+    print(f"variant: {name} is now {new_cell}, was {old_cell}")
+
+
+# Swap the data inputs of two flops
+def swap_data(statements, instances, first, second):
+    indexes = [find_instance(instances, name) for name in (first, second)]
+    nets = [instances[index][2].get("D") for index in indexes]
+    if None in nets or nets[0] == nets[1]:
+        sys.exit(f"{first} and {second} need two different data nets")
+    for index, net in zip(indexes, reversed(nets)):
+        statements[index] = re.sub(r"\.D\s*\([^()]*\)", lambda _: f".D({net} )", statements[index], count=1)
+    print(f"variant: {first} takes {nets[1]}, {second} takes {nets[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a netlist with one planted fault.")
     parser.add_argument("netlist")
@@ -126,6 +153,12 @@ def main():
     tie = commands.add_parser("tie-input", help="tie an input port's loads to a constant")
     tie.add_argument("--port", required=True)
     tie.add_argument("--value", choices=("0", "1"), required=True)
+    change = commands.add_parser("change-cell", help="give one instance another cell with the same pins")
+    change.add_argument("--instance", required=True)
+    change.add_argument("--cell", required=True)
+    swap = commands.add_parser("swap-data", help="swap the data inputs of two flops")
+    swap.add_argument("--first", required=True)
+    swap.add_argument("--second", required=True)
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -134,6 +167,10 @@ def main():
         skip_scan_flop(statements, instances, args.chain, args.depth)
     elif args.command == "delay-clocks":
         delay_clocks(statements, instances, args.buffers)
+    elif args.command == "change-cell":
+        change_cell(statements, instances, args.instance, args.cell)
+    elif args.command == "swap-data":
+        swap_data(statements, instances, args.first, args.second)
     else:
         tie_input(statements, instances, args.port, args.value)
     with open(args.output, "w") as target:
