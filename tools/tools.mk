@@ -74,8 +74,11 @@ $(EQUIV_DIR)/in/reference.v: $(RTL_FILES)
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $@ $(RTL_FILES) > $@.log 2>&1
 
-define EQUIV_RECIPE
-	rm -rf $(EQUIV_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+# Job of the proof in folder $(1), with its inputs in $(1)/in. Reads past an end in the RTL are
+# x in the reference (the x lines of findings.txt), and synthesis may give them any value, so
+# the job takes golden_x: dont_care. Under free the ladder of stages and then the search run
+# out of their shares.
+define equiv_job
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -84,7 +87,7 @@ define EQUIV_RECIPE
 	  "verilog_design2_top: '$(DESIGN)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(EQUIV_LIBS))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: [core_clk, reg_clk, tap_tck]" \
 	  "control_rule: off" \
@@ -93,10 +96,39 @@ define EQUIV_RECIPE
 	  "reset_cycles: 4" \
 	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
-	  "budget_wall_s: 900" \
+	  "budget_wall_s: 600" \
 	  "report_json: report.json" \
-	  "log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml
+	  "log_file: eqcheck.log" > $(1)/job.yaml
+endef
+
+define EQUIV_RECIPE
+	rm -rf $(EQUIV_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@echo "equivalence: `grep -c '^x ' $(EQUIV_DIR)/in/findings.txt` x sources in the reference, taken as don't care"
+	$(call equiv_job,$(EQUIV_DIR))
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
+endef
+
+# Self-test of the proof: a netlist copy with one gate changed and one with the data of two
+# registers swapped must each end NOT EQUIVALENT (exit 1)
+EQUIV_SELFTEST = $(BUILD)/eqcheck-selftest
+EQUIV_BAD_GATE = change-cell --instance 'u_reg_file._0530_' --cell sg13g2_or2_1
+EQUIV_BAD_SWAP = swap-data --first 'u_reg_file.reg_rdata[8]$$_DFF_PP0_' \
+  --second 'u_reg_file.reg_rdata[9]$$_DFF_PP0_'
+
+define equiv_expect_difference
+	rm -rf $(EQUIV_SELFTEST)/$(1) && mkdir -p $(EQUIV_SELFTEST)/$(1)/in
+	cp -al $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/reference.v.boxes $(SYNTH_DIR)/stages $(EQUIV_SELFTEST)/$(1)/in/
+	python3 scripts/netlist/netlist_variant.py $(EQUIV_LAST_NETLIST) $(EQUIV_SELFTEST)/$(1)/in/netlist.v $(2)
+	$(call equiv_job,$(EQUIV_SELFTEST)/$(1))
+	cd $(EQUIV_SELFTEST)/$(1) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -m1 "Verdict" run.log | cut -c1-200; \
+	  if [ $$status -eq 1 ]; then echo "equivalence: self-test $(1) PASS, the planted difference is found"; \
+	  else echo "equivalence: self-test $(1) FAIL, exit $$status where 1 was expected"; exit 1; fi
+endef
+
+define EQUIV_SELFTEST_RECIPE
+	$(call equiv_expect_difference,gate,$(EQUIV_BAD_GATE))
+	$(call equiv_expect_difference,swap,$(EQUIV_BAD_SWAP))
 endef
 
 define channel_report
