@@ -16,7 +16,7 @@ include tools/tools.mk
 include tools/netlist_sims.mk
 include tools/power.mk
 
-.PHONY: synth floorplan place cts route final own-checks sram-clock signoff picture check-floorplan early equivalence placed-timing congestion routability model bench ci
+.PHONY: synth floorplan place cts route final own-checks sram-clock signoff picture check-floorplan early equivalence equivalence-selftest placed-timing congestion routability model bench ci
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(DESIGN).v
@@ -120,6 +120,10 @@ early: $(BUILD)/place/$(DESIGN).def
 # Equivalence of the last netlist with the RTL
 equivalence: $(BUILD)/route/$(DESIGN).def $(EQUIV_LAST_NETLIST) $(EQUIV_DIR)/in/reference.v
 	$(EQUIV_RECIPE)
+
+# The same proof on two netlist copies with a planted fault each
+equivalence-selftest: $(EQUIV_LAST_NETLIST) $(EQUIV_DIR)/in/reference.v
+	$(EQUIV_SELFTEST_RECIPE)
 
 # Routability of the placement
 routability: $(BUILD)/place/$(DESIGN).def
