@@ -84,4 +84,4 @@ mutant check is in `Mutant check and a simulation mismatch <03_mutant_harness.rs
      - 30,913
      - 0
      - 3.26
-     - `Wider row gaps, ECO on extracted wires, RTL freeze <07_wide_gaps.rst>`_
+     - `Wider row gaps, ECO on extracted wires, RTL freeze <07_wide_gaps.rst>`_, `Equivalence of the routed netlist <eq_pairing.rst>`_

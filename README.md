@@ -37,12 +37,15 @@ The design is **not signed off**. Two runs give the figures:
   final netlist, macro clocks and idle power pass; the IR script fails
   (VSS 11.89% at 1.25 times the load in the south-west corner).
 
+The project's equivalence proof finds the routed netlist of run 07 equal to
+the frozen RTL, where a read past the end of a vector in the RTL may give
+any value ([runs/eq_pairing.rst](runs/eq_pairing.rst)).
+
 **Open**, each in `signoff/pending` with its figure: slack and electrical;
 the record of a whole run (`runs/signoff.csv`, written by a whole run with
 `make signoff SIGNOFF_ARGS=--record`, not yet made); the project's IR
-script; the equivalence proof by the project's own flow. No whole sign-off
-run has been made on the layout of run 07, so drc, lvs, ir, gatesim and the
-rest are not known for it.
+script. No whole sign-off run has been made on the layout of run 07, so drc,
+lvs, ir, gatesim and the rest are not known for it.
 
 The floorplan starts at 58% of the area beside the macros instead of the
 specified 62%, because the 62% placement does not route through the macro
@@ -66,6 +69,7 @@ many inactive columns, against 0.1% at 64 columns.
 | chain lengths | within 1% | 1,884 to 1,885 flops, 0.05% | `make check-floorplan`, run 07 |
 | line and branch coverage | at least 90% | 99.47% of lines, 99.08% of branches | `signoff run --only coverage` on 4453115 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 on the default draw | `signoff run --only mutants` on 4453115 (frozen RTL) |
+| routed netlist equal to the RTL | proved | equivalent, scan_en low, 33 s at 4 threads | `make equivalence`, run 07 |
 | cells | about 110,000 | 134,935 synthesized | `make synth`, run 07 |
 | die area | within 7 mm2 | 6.973 mm2 (3,008.0 um x 2,318.2 um) | `make floorplan`, run 07 |
 
@@ -95,6 +99,8 @@ the project's sign-off.
 | `make ci` | the checks that CI runs: model self-test, sign-off of lock, design, bench and mutants, the flow at full size through detailed routing, placed timing, the early sign-off, the floorplan check, the router's violation count and the equivalence proof |
 | `make signoff` | every stage from synthesis to the GDS, the whole `signoff run`, then the project's checks (`make own-checks`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, each saving its database under `build/elmali_fec/`; `final` runs the ECO stage and writes the GDS, netlist and scan definition to `build/elmali_fec/final/` |
+| `make equivalence` | proves the routed netlist equal to the RTL, with scan_en held low |
+| `make equivalence-selftest` | the same proof on two netlist copies with a planted fault each, which must end not equivalent |
 | `make own-checks` | scan shift, reset, BIST, power, IR drop and macro clock checks on the final layout |
 | `make model` | regenerates the bench cases and runs the model's self-test |
 | `make bench` | the twelve bench runs through `signoff run --only bench` |
