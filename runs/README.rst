@@ -88,4 +88,5 @@ database of route-58c in `Routed-design checks and the IR workload on run 07
      - 0
      - 3.26
      - `Wider row gaps, ECO on extracted wires, RTL freeze <07_wide_gaps.rst>`_,
-       `Whole sign-off of run 07 <08_signoff_of_run_07.rst>`_
+       `Whole sign-off of run 07 <08_signoff_of_run_07.rst>`_,
+       `Equivalence of the routed netlist <eq_pairing.rst>`_

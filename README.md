@@ -44,14 +44,15 @@ The design is **not signed off**. Two runs give the figures:
   miss in func, mbist and tap (-5.40 ns in this check) and
   unconstrained endpoints in every mode.
 
+The project's equivalence proof finds the routed netlist of run 07 equal to
+the frozen RTL, where a read past the end of a vector in the RTL may give
+any value ([runs/eq_pairing.rst](runs/eq_pairing.rst)).
+
 **Open**, each in `signoff/pending` with its figure: slack and electrical;
 the record of a whole run (`runs/signoff.csv`, written by a whole run with
-`make signoff SIGNOFF_ARGS=--record`, not yet made); the static drop,
-which the sign-off has not judged on the layout of run 07; the unconstrained
-endpoints and setup misses of the routed-design checks; the equivalence proof by the
-project's own flow. No whole sign-off
-run has been made on the layout of run 07, so drc, lvs, ir, gatesim and the
-rest are not known for it.
+`make signoff SIGNOFF_ARGS=--record`); the static drop and the outline goal
+(whole sign-off of run 07); the unconstrained endpoints and setup misses of
+the routed-design checks.
 
 The floorplan starts at 58% of the area beside the macros instead of the
 specified 62%, because the 62% placement does not route through the macro
@@ -75,6 +76,7 @@ many inactive columns, against 0.1% at 64 columns.
 | chain lengths | within 1% | 1,884 to 1,885 flops, 0.05% | `make check-floorplan`, run 07 |
 | line and branch coverage | at least 90% | 99.47% of lines, 99.08% of branches | `signoff run --only coverage` on 4453115 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 on the default draw | `signoff run --only mutants` on 4453115 (frozen RTL) |
+| routed netlist equal to the RTL | proved | equivalent, scan_en low, 33 s at 4 threads | `make equivalence`, run 07 |
 | cells | about 110,000 | 134,935 synthesized | `make synth`, run 07 |
 | die area | within 7 mm2 | 6.973 mm2 (3,008.0 um x 2,318.2 um) | `make floorplan`, run 07 |
 
@@ -105,6 +107,8 @@ the project's sign-off.
 | `make signoff` | every stage from synthesis to the GDS, the whole `signoff run`, then the project's checks (`make own-checks`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, each saving its database under `build/elmali_fec/`; `final` runs the ECO stage and writes the GDS, netlist and scan definition to `build/elmali_fec/final/` |
 | `make routed-checks` | on the final database, the worst setup and hold slack of every mode at both corners, constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies and unrouted nets; each fails unless `signoff/pending` lists its key (`routed_setup_slack_func_slow` and the like). `make routed-checks-selftest` shows each check failing on a bad copy of the constraints or the database |
+| `make equivalence` | proves the routed netlist equal to the RTL, with scan_en held low |
+| `make equivalence-selftest` | the same proof on two netlist copies with a planted fault each, which must end not equivalent |
 | `make own-checks` | scan shift, reset, BIST, power, IR workload and macro clock checks on the final layout |
 | `make model` | regenerates the bench cases and runs the model's self-test |
 | `make bench` | the twelve bench runs through `signoff run --only bench` |
