@@ -16,14 +16,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core so that the cells fill the given share of the area beside the macros
+# Size the core so that the cells fill at least the given share of the area beside the
+# macros, rounding both sides down to the site and row grid
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set aspect $::env(FLOORPLAN_ASPECT_RATIO)
 set core_area [expr {$macro_area + $cell_area / $utilization}]
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set core_width [expr {$site_width * floor(sqrt($core_area * $aspect) / $site_width)}]
+set core_height [expr {$row_height * floor($core_area / $core_width / $row_height)}]
 
 # Leave a margin for the pins
 set margin $::env(FLOORPLAN_MARGIN)
