@@ -173,8 +173,9 @@ same way. Its findings are the rows T1 to T8.
      - The starting utilization of 62% is replaced by 58%, leaving 0.03 mm2
        to the 7 mm2 die plan, and nothing checks the die area.
      - medium
-     - Kept at 58% with its reason (run 04, floorplan document); the floorplan
-       check now fails a die over 7 mm2.
+     - Superseded by T13: the outline is 62% again. The floorplan check
+       fails a die over 7 mm2, and the sign-off's outline goal one over
+       6.7 mm2.
      - ``make check-floorplan``
    * - T3
      - Clearing ``TABLES_VALID`` during intake drops ``in_ready`` and stalls
@@ -265,3 +266,36 @@ same way. Its findings are the rows T1 to T8.
      - crossings check (held data listed as qualified by the request
        synchronizer); bench ``reset_sweep`` in register mode and the
        register unit test's register-reset sweep
+   * - T12
+     - In shift and capture the tester drives core_clk and reg_clk from one
+       source, but the reg_clk tree had 0.67 ns of insertion delay against
+       1.3 to 2.4 ns for core_clk. The register port's crossing paths then
+       needed hold buffers in those modes, and a hold pass that saw only the
+       capture constraints put 1,773 of them on paths that func bounds at
+       8 ns: setup -5.70 ns in func, mbist and tap (run 07).
+     - high
+     - The reg_clk root is delayed by a chain of buffers to the mean
+       insertion delay of the core_clk registers it exchanges data with, and
+       every repair (placement, clock tree, ECO) times all five modes at both
+       corners at once, so no hold buffer can break another mode's bound.
+     - clock-tree stage report (reg_clk against its partners, hold buffer
+       count); the sign-off's slack check in every mode (run 10)
+   * - T13
+     - The outline of 58% (6.97 mm2) misses the specification's outline goal
+       of 6.7 mm2; at 62% with the rows of run 07 the N2 row's 575 um of
+       passages carry six macros' buses and global routing stops at 237%.
+     - high
+     - 62% (6,688,290 um2, both sides rounded down to the grid) with PAY7
+       below the east slot that N2 and N3 now leave free, so that the north
+       channel's buses also come down through that slot.
+     - ``runs/09_outline_62.rst`` (three floorplans at 62%); run 10
+   * - T14
+     - The westmost VSS strap of the quarter-centred TopMetal1 pattern came
+       out as pieces beside the south rows, so the cells in the west margin
+       there reached VSS only along Metal1 rails: 2.238% against 1.6% in the
+       sign-off's drop check (run 07).
+     - medium
+     - The strap pairs start 28 um inside each edge of the core at an even
+       pitch, so both nets have full-height straps at both ends; the feed
+       points take the nearest strap of their net.
+     - the sign-off's drop check (run 10)

@@ -25,9 +25,9 @@ proc span {wrappers edge} {
 # Measure the bands of the region table from the placed macros
 set bands [list \
   N1 [span {u_pay0 u_pay1 u_pay2} yMin] [$core yMax] \
-  CN [span {u_pay3 u_pay4} yMax] [span {u_pay0 u_pay1 u_pay2} yMin] \
-  N2_N3 [span {u_pay5 u_pay6} yMin] [span {u_pay3 u_pay4} yMax] \
-  CENTRE [span {u_log0 u_log1} yMax] [span {u_pay5 u_pay6} yMin] \
+  CN [span {u_pay3 u_pay4 u_pay5} yMax] [span {u_pay0 u_pay1 u_pay2} yMin] \
+  N2_N3 [span {u_pay6 u_pay7} yMin] [span {u_pay3 u_pay4 u_pay5} yMax] \
+  CENTRE [span {u_log0 u_log1} yMax] [span {u_pay6 u_pay7} yMin] \
   S2_S3 [span {u_lst2 u_lst3} yMin] [span {u_log0 u_log1} yMax] \
   CS [span {u_lst0 u_lst1} yMax] [span {u_lst2 u_lst3} yMin] \
   S1 [$core yMin] [span {u_lst0 u_lst1} yMax]]
@@ -66,7 +66,7 @@ foreach {band bottom top} $bands {
 # Route globally and count the wires that cross each channel on its horizontal layers
 global_route -allow_congestion -verbose
 foreach {channel bottom top} [list \
-    north [span {u_pay3 u_pay4} yMax] [span {u_pay0 u_pay1 u_pay2} yMin] \
+    north [span {u_pay3 u_pay4 u_pay5} yMax] [span {u_pay0 u_pay1 u_pay2} yMin] \
     south [span {u_lst0 u_lst1} yMax] [span {u_lst2 u_lst3} yMin]] {
   foreach share {0.25 0.5 0.75} {
     set cut [expr {[$core xMin] + $share * [$core dx]}]

@@ -83,9 +83,8 @@ report utilization [expr {abs($planned - $target) <= 1.0}] \
 # Macro regions and orientations
 set regions {
   N1 R0 {u_pay0 u_pay1 u_pay2}
-  N2 MX {u_pay3 u_pay4}
-  N3 R0 {u_pay5 u_pay6}
-  N4 R0 {u_pay7}
+  N2 MX {u_pay3 u_pay4 u_pay5}
+  N3 R0 {u_pay6 u_pay7}
   CENTRE MX {u_rip u_tup1}
   CENTRE R0 {u_tup0}
   S3 MX {u_log0 u_log1 u_col0 u_col1}
