@@ -285,10 +285,12 @@ same way. Its findings are the rows T1 to T8.
        of 6.7 mm2; at 62% with the rows of run 07 the N2 row's 575 um of
        passages carry six macros' buses and global routing stops at 237%.
      - high
-     - 62% (6,688,290 um2, both sides rounded down to the grid) with PAY7
-       below the east slot that N2 and N3 now leave free, so that the north
-       channel's buses also come down through that slot.
-     - ``runs/09_outline_62.rst`` (three floorplans at 62%); run 10
+     - Open. Three floorplans at 62% were tried: the rows of run 07, a
+       channel of its own for each north row, and PAY7 below a free east
+       slot of N2 and N3 (6,688,290 um2). None routed; the best overflowed
+       by 49,592 tracks after the clock tree. The block stays at 58%
+       (6,975,510 um2), and the goal is listed in ``signoff/pending``.
+     - ``runs/09_outline_62.rst``; runs 09, 10 and 11
    * - T14
      - The westmost VSS strap of the quarter-centred TopMetal1 pattern came
        out as pieces beside the south rows, so the cells in the west margin
