@@ -17,8 +17,32 @@ proc eco_report {title} {
 }
 eco_report before
 
-# Note every cell's place and master, to find the nets that the repairs touch
+# Keep the registers, the clock gates and the clock trees as routed. A resized flop or
+# clock cell takes its clock net with it into the reroute, and on the crowded database
+# of run 11 the rerouted clock nets detoured: hold fell from -0.02 to -0.73 ns in every
+# mode, behind PAY7's clock gate.
 set block [ord::get_db_block]
+set kept 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set on_clock [expr {[$master isSequential]}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]])} {
+      set on_clock 1
+    }
+  }
+  if {$on_clock} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "ECO: $kept registers and clock cells kept as routed"
+
+# Note every cell's place and master, to find the nets that the repairs touch
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
