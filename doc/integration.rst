@@ -14,9 +14,11 @@ algorithm and the memory map.
 Outline and pins
 ----------------
 
-The die is 2,947.52 um wide and 2,272.88 um tall (6.699 mm2), with a margin
+The die is 3,008.96 um wide and 2,318.24 um tall (6.976 mm2), with a margin
 of 10 um around the core. The core is sized so that the synthesized cells
-fill 62% of the area beside the macros, at an aspect ratio of 1.3. These
+fill 58% of the area beside the macros, at an aspect ratio of 1.3. The
+specification's outline of 6.7 mm2 (62%) is not met, because no floorplan
+at 62% has routed (see the README). These
 figures come from the floorplan step (report ``floorplan_outline.txt``), and
 the README names the run that produced them.
 
@@ -58,7 +60,7 @@ Each rail has five, at a quarter and three quarters of the width on the
 outer pairs and at the middle of the centre pair, each on the nearest
 TopMetal1 strap of its net.
 
-The feed points come from the grid step's report of run 10. Coordinates are
+The feed points come from the grid step's report of run 11. Coordinates are
 measured from the lower left corner of the die.
 
 .. list-table::
