@@ -1,0 +1,74 @@
+# Port slacks of the loaded design
+
+# Whether a path ends in a check or at a port. A bound with -from alone also ends paths at
+# pins without a check, such as antenna diodes, which no timing model holds.
+proc ends_in_check {pin} {
+  if {[get_property $pin is_port]} {
+    return 1
+  }
+  foreach vertex [$pin vertices] {
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] in {setup hold recovery removal}} {
+        $edges finish
+        return 1
+      }
+    }
+    $edges finish
+  }
+  return 0
+}
+
+# Worst slack of the paths from or to a port that end in a check, as timed and with the
+# capture latency counted where a bound ignores it. A timing model holds that latency in
+# its check arcs, so only the second can match the model.
+proc port_slack {port side} {
+  set direction [expr {[get_property $port direction] eq "output" ? "-to" : "-from"}]
+  set sign [expr {$side eq "max" ? 1 : -1}]
+  set worst none
+  set counted none
+  foreach count {50 5000} {
+    set ends [find_timing_paths $direction $port -path_delay $side -sort_by_slack \
+      -group_path_count $count -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach end $ends {
+      if {![ends_in_check [get_property $end endpoint]]} {
+        continue
+      }
+      set slack [expr {[get_property $end slack]}]
+      set ignored 0.0
+      if {[$end is_path_delay]} {
+        set ignored [expr {1e9 * ([$end target_clk_arrival] - [$end target_clk_time] - [$end target_clk_delay])}]
+      }
+      if {$worst eq "none" || $slack < $worst} {
+        set worst $slack
+      }
+      set with_latency [expr {$slack + $sign * $ignored}]
+      if {$counted eq "none" || $with_latency < $counted} {
+        set counted $with_latency
+      }
+    }
+    if {$worst ne "none" || [llength $ends] < $count} {
+      break
+    }
+  }
+  if {$worst eq "none"} {
+    return {none none}
+  }
+  return [list [format %.4f $worst] [format %.4f $counted]]
+}
+
+# Print setup and hold of every port but the clock sources
+proc print_port_slacks {tag} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports} {
+      puts "handoff: $tag port $name [port_slack $port max] [port_slack $port min]"
+    }
+  }
+}
