@@ -16,6 +16,7 @@ include tools/tools.mk
 include tools/netlist_sims.mk
 include tools/power.mk
 include tools/routed.mk
+include tools/handoff.mk
 
 .PHONY: synth floorplan place cts route final own-checks sram-clock signoff picture check-floorplan early equivalence equivalence-selftest placed-timing congestion routability model bench ci
 

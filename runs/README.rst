@@ -13,7 +13,9 @@ standard-cell area, macros and fillers excluded. The record of the
 mutant check is in `Mutant check and a simulation mismatch <03_mutant_harness.rst>`_,
 and that of the routed-design checks and the IR workload on the final
 database of route-58c in `Routed-design checks and the IR workload on run 07
-<routed_checks.rst>`_.
+<routed_checks.rst>`_. The views for the chip's integration, built from the
+same database, and their timing models against flat timing are recorded in
+`Hand-off views of run 07 <handoff_views.rst>`_.
 
 .. list-table::
    :header-rows: 1

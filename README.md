@@ -113,6 +113,35 @@ the project's sign-off.
 | `make model` | regenerates the bench cases and runs the model's self-test |
 | `make bench` | the twelve bench runs through `signoff run --only bench` |
 | `make picture` | the layout picture above |
+| `make handoff` | the hand-off views below in `build/elmali_fec/handoff/`, from the flow's final results, and their checks; `HANDOFF_RESULTS=DIR HANDOFF_POWER=CONFIG` takes another layout's results and the sign-off configuration with its feed points, and `-j2` runs two sessions at a time |
+| `make handoff-selftest` | each hand-off check on a faulty copy of its view, which it must fail |
 
 Run `make ci` from the repository root; `.ci/run` installs what it needs and
 calls it.
+
+## Hand-off views
+
+`make handoff` writes these views of the routed block for the chip's
+integration. The checks and the comparison of the timing models with flat
+timing are described in [runs/handoff_views.rst](runs/handoff_views.rst).
+
+- `elmali_fec.gds`, the merged layout with the macros' and cells' own layouts
+- `elmali_fec.v`, the final netlist
+- `elmali_fec.scandef`, the 16 chains with their order, ports and lockup
+  latches, and `elmali_fec_chains.txt`, a summary of them
+- `elmali_fec.lef`, the abstract: signal pins on their sides on Metal2 to
+  Metal5, Metal1 to Metal5 blocked over the die, and the supply pins on
+  TopMetal1 at the ten feed points, with the rest of the straps blocked
+- `lib/elmali_fec_MODE_CORNER.lib`, a timing model of each of the five modes
+  at the slow and the fast corner
+- `spef/elmali_fec_CORNER.spef`, the parasitics at both corners, which hold
+  the same values because the kit's extraction rules have one model
+- `sdc/elmali_fec_MODE.sdc`, the constraints of each mode with every value
+  resolved and nothing sourced, for the block's own netlist and parasitics
+
+The models' delay arcs carry no derates, so you apply the chip's derates to
+them as to any cell. The reset inputs are bounded with
+`-ignore_clock_latency`, and the models' recovery arcs count the block's clock
+latency, so a bound of that kind at the chip reads the latency as margin
+(2.23 ns on core_rst_n at the slow corner of run 07). You must shorten such a
+bound by that latency, or time the resets flat.
