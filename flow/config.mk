@@ -27,7 +27,7 @@ export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_HOME)/gds/$(macro).gds)
 # Floorplan: 58% of the area beside the macros, 1.3:1, a die of 6.95 mm2. Three
 # floorplans at the specified 62% overflowed in global routing (runs 09 and 10).
 export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/floorplan.tcl
-export FLOORPLAN_UTILIZATION ?= 58
+export FLOORPLAN_UTILIZATION = 58
 export FLOORPLAN_ASPECT_RATIO = 1.3
 export FLOORPLAN_MARGIN = 10
 export MAKE_TRACKS = $(DESIGN_HOME)/flow/tracks.tcl
