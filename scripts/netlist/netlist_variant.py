@@ -75,6 +75,7 @@ def skip_scan_flop(statements, instances, chain, depth):
     statements[later] = re.sub(r"\.SCD\s*\([^()]*\)", lambda _: f".SCD({new_net} )", statement, count=1)
     print(f"variant: chain {chain}: {later_name.strip()} now shifts from {new_net}, "
           f"skipping {skipped_name.strip()} ({depth + 1} flops before the output)")
+    return skipped_name.strip().lstrip("\\")
 
 
 # Tie every use of an input port to a constant
@@ -113,12 +114,20 @@ def delay_clocks(statements, instances, buffers):
     print(f"variant: {count // 2} of {count} clock pins behind {buffers} buffers")
 
 
-# Find an instance by its name, with or without the escape
+# Find an instance by its name, with or without the escape, or a register by its RTL name
+# without the synthesis suffix ($_DFF_PP0_ and the like)
 def find_instance(instances, name):
+    wanted = name.lstrip("\\")
+    registers = []
     for index, (cell, instance, pins) in instances.items():
-        if instance.lstrip("\\") == name.lstrip("\\"):
+        plain = instance.lstrip("\\")
+        if plain == wanted:
             return index
-    sys.exit(f"no instance {name}")
+        if re.sub(r"\$_[A-Z0-9_]+_$", "", plain) == wanted:
+            registers.append(index)
+    if len(registers) == 1:
+        return registers[0]
+    sys.exit(f"no instance {name}" if not registers else f"{len(registers)} registers named {name}")
 
 
 # Give one instance another cell with the same pins
@@ -140,10 +149,101 @@ def swap_data(statements, instances, first, second):
     print(f"variant: {first} takes {nets[1]}, {second} takes {nets[0]}")
 
 
+# Connect one pin, or one bit of a bus pin, to a constant
+def tie_pin(statements, instances, name, pin, bit, value):
+    index = find_instance(instances, name)
+    statement = statements[index]
+    match = re.search(r"\." + re.escape(pin) + r"\s*\(([^()]*)\)", statement)
+    if not match:
+        sys.exit(f"{name} has no pin {pin}")
+    connection = match.group(1).strip()
+    if bit is None:
+        replaced = f"1'b{value}"
+        old = connection
+    else:
+        if not connection.startswith("{"):
+            sys.exit(f"{name}/{pin} is not connected bit by bit")
+        parts = [part.strip() for part in connection.strip("{}").split(",")]
+        if bit >= len(parts):
+            sys.exit(f"{name}/{pin} has {len(parts)} bits")
+        old = parts[len(parts) - 1 - bit]
+        parts[len(parts) - 1 - bit] = f"1'b{value}"
+        replaced = "{" + ",\n    ".join(parts) + "}"
+    statements[index] = statement[:match.start(1)] + replaced + statement[match.end(1):]
+    label = pin if bit is None else f"{pin}[{bit}]"
+    print(f"variant: {name}/{label} tied to {value}, was {old}")
+
+
+# Connect one pin to the output of another register
+def drive_pin(statements, instances, name, pin, source):
+    index = find_instance(instances, name)
+    source_net = instances[find_instance(instances, source)][2].get("Q")
+    if source_net is None:
+        sys.exit(f"{source} has no Q")
+    statement = statements[index]
+    if not re.search(r"\." + re.escape(pin) + r"\s*\(", statement):
+        sys.exit(f"{name} has no pin {pin}")
+    statements[index] = re.sub(r"\." + re.escape(pin) + r"\s*\([^()]*\)", lambda _: f".{pin}({source_net} )",
+                               statement, count=1)
+    print(f"variant: {name}/{pin} now driven by {source} ({source_net})")
+
+
+# Take a chain's lockup latch out: its loads take its data input instead
+def skip_lockup(statements, instances, chain, number):
+    name = f"scan_lockup_{chain}_{number}"
+    index = find_instance(instances, name)
+    pins = instances[index][2]
+    data, output = pins["D"], pins["Q"]
+    count = 0
+    for other, (cell, instance, other_pins) in instances.items():
+        for pin, net in other_pins.items():
+            if net == output and other != index:
+                statements[other] = re.sub(r"\." + pin + r"\s*\(\s*" + re.escape(net) + r"\s*\)",
+                                           lambda _: f".{pin}({data} )", statements[other])
+                count += 1
+    if count == 0:
+        sys.exit(f"{name} drives nothing")
+    print(f"variant: {name} bypassed, {count} loads now take {data}")
+    return name
+
+
+# Put an inverter in front of one register's data input
+def invert_data(statements, instances, name):
+    index = find_instance(instances, name)
+    data = instances[index][2].get("D")
+    if data is None:
+        sys.exit(f"{name} has no D")
+    inverted = f"variant_inverted_{index}"
+    statements[index] = re.sub(r"\.D\s*\([^()]*\)", lambda _: f".D({inverted})", statements[index], count=1)
+    statements[-2:-1] = [statements[-2], f"\n sg13g2_inv_1 variant_inverter_{index} (.A({data} ),\n    .Y({inverted}))"]
+    print(f"variant: {name} takes its data {data} inverted")
+
+
+# Copy a scan definition without one element
+def drop_from_scandef(source, target, name):
+    plain = name.replace("\\", "")
+    kept = []
+    dropped = 0
+    with open(source) as stream:
+        for line in stream:
+            words = line.split()
+            if words and words[0].replace("\\", "") == plain:
+                dropped += 1
+                continue
+            kept.append(line)
+    if dropped != 1:
+        sys.exit(f"{name} is {dropped} times in {source}")
+    with open(target, "w") as stream:
+        stream.writelines(kept)
+    print(f"variant: {target} is {source} without {name}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a netlist with one planted fault.")
     parser.add_argument("netlist")
     parser.add_argument("output")
+    parser.add_argument("--scandef", help="scan definition to copy without a skipped element")
+    parser.add_argument("--scandef-out")
     commands = parser.add_subparsers(dest="command", required=True)
     skip = commands.add_parser("skip-scan-flop", help="shorten a chain by one flop")
     skip.add_argument("--chain", type=int, required=True)
@@ -159,12 +259,35 @@ def main():
     swap = commands.add_parser("swap-data", help="swap the data inputs of two flops")
     swap.add_argument("--first", required=True)
     swap.add_argument("--second", required=True)
+    tie_one = commands.add_parser("tie-pin", help="tie one pin or bus bit of an instance to a constant")
+    tie_one.add_argument("--instance", required=True)
+    tie_one.add_argument("--pin", required=True)
+    tie_one.add_argument("--bit", type=int)
+    tie_one.add_argument("--value", choices=("0", "1"), required=True)
+    drive = commands.add_parser("drive-pin", help="drive one pin from another register's output")
+    drive.add_argument("--instance", required=True)
+    drive.add_argument("--pin", required=True)
+    drive.add_argument("--source", required=True)
+    lockup = commands.add_parser("skip-lockup", help="take a lockup latch out of its chain")
+    lockup.add_argument("--chain", type=int, required=True)
+    lockup.add_argument("--number", type=int, default=0)
+    invert = commands.add_parser("invert-data", help="invert one register's data input")
+    invert.add_argument("--instance", required=True)
     args = parser.parse_args()
 
     with open(args.netlist) as source:
         statements, instances = parse_statements(source.read())
+    skipped = None
     if args.command == "skip-scan-flop":
-        skip_scan_flop(statements, instances, args.chain, args.depth)
+        skipped = skip_scan_flop(statements, instances, args.chain, args.depth)
+    elif args.command == "skip-lockup":
+        skipped = skip_lockup(statements, instances, args.chain, args.number)
+    elif args.command == "tie-pin":
+        tie_pin(statements, instances, args.instance, args.pin, args.bit, args.value)
+    elif args.command == "drive-pin":
+        drive_pin(statements, instances, args.instance, args.pin, args.source)
+    elif args.command == "invert-data":
+        invert_data(statements, instances, args.instance)
     elif args.command == "delay-clocks":
         delay_clocks(statements, instances, args.buffers)
     elif args.command == "change-cell":
@@ -175,6 +298,10 @@ def main():
         tie_input(statements, instances, args.port, args.value)
     with open(args.output, "w") as target:
         target.write(";".join(statements))
+    if args.scandef_out:
+        if not (args.scandef and skipped):
+            sys.exit("--scandef-out needs --scandef and a command that skips an element")
+        drop_from_scandef(args.scandef, args.scandef_out, skipped)
 
 
 if __name__ == "__main__":
