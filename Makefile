@@ -17,7 +17,7 @@ include tools/netlist_sims.mk
 include tools/power.mk
 include tools/routed.mk
 
-.PHONY: synth floorplan place cts route final own-checks sram-clock signoff picture check-floorplan early equivalence equivalence-selftest placed-timing congestion routability model bench ci
+.PHONY: synth floorplan place cts route final own-checks sram-clock scan-rules scan-rules-selftest chain-report signoff picture check-floorplan early equivalence equivalence-selftest placed-timing congestion routability model bench ci
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(DESIGN).v
@@ -81,6 +81,66 @@ own-checks: $(BUILD)/final/$(DESIGN).def
 	done; \
 	echo "own-checks: `[ $$status -eq 0 ] && echo PASS || echo FAIL`"; \
 	exit $$status
+
+# Scan rules of the final netlist: chains, lockup latches, clocks, resets, clock gates and
+# macro enables in shift and capture
+SCANDEF ?= $(FLOW_RESULTS)/$(DESIGN).scandef
+SCAN_RULES_DIR = $(BUILD)/scan_rules
+SCAN_RULES = python3 scripts/netlist/scan_rules.py \
+  --liberty $(IHP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(MACRO_NAMES),--macro-liberty $(IHP_REFS)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib) \
+  --test-mode-cell u_test_mode.u_buffer
+
+scan-rules:
+	@test -f $(NETLIST) && test -f $(SCANDEF) || { echo "scan-rules: FAIL, no $(NETLIST) or $(SCANDEF)"; exit 1; }
+	mkdir -p $(SCAN_RULES_DIR)
+	$(SCAN_RULES) --netlist $(NETLIST) --scandef $(SCANDEF) --report $(SCAN_RULES_DIR)/scan_rules.txt
+
+# Each rule must fail on a netlist copy that breaks it
+SCAN_RULES_SELFTEST = $(SCAN_RULES_DIR)/selftest
+SCAN_RULES_VARIANT = python3 scripts/netlist/netlist_variant.py --scandef $(SCANDEF) $(NETLIST)
+
+define scan_rules_expect
+	$(SCAN_RULES) --netlist $(SCAN_RULES_SELFTEST)/$(1).v --scandef $(2) --report $(SCAN_RULES_SELFTEST)/$(1).txt \
+	  > $(SCAN_RULES_SELFTEST)/$(1).log 2>&1; judged=$$?; \
+	grep -A1 "^scan-rules: $(3) FAIL" $(SCAN_RULES_SELFTEST)/$(1).txt | tail -1; \
+	if [ $$judged -eq 1 ] && grep -q "^scan-rules: $(3) FAIL" $(SCAN_RULES_SELFTEST)/$(1).txt; then \
+	  echo "scan-rules-selftest: $(1) PASS, rule $(3) fails as it must"; \
+	else echo "scan-rules-selftest: $(1) FAIL, rule $(3) was not failed (exit $$judged)"; status=1; fi
+endef
+
+scan-rules-selftest:
+	@test -f $(NETLIST) && test -f $(SCANDEF) || { echo "scan-rules-selftest: FAIL, no $(NETLIST) or $(SCANDEF)"; exit 1; }
+	rm -rf $(SCAN_RULES_SELFTEST)
+	mkdir -p $(SCAN_RULES_SELFTEST)
+	status=0; \
+	$(SCAN_RULES_VARIANT) $(SCAN_RULES_SELFTEST)/open_gate.v tie-pin --instance u_pay0.u_clock_gate.u_cell --pin SCE --value 0; \
+	$(call scan_rules_expect,open_gate,$(SCANDEF),clock_gates); \
+	$(SCAN_RULES_VARIANT) $(SCAN_RULES_SELFTEST)/flop_reset.v drive-pin --instance 'u_reg_file.reg_rdata[8]' --pin RESET_B \
+	  --source 'u_reg_file.reg_rdata[9]'; \
+	$(call scan_rules_expect,flop_reset,$(SCANDEF),resets); \
+	$(SCAN_RULES_VARIANT) $(SCAN_RULES_SELFTEST)/flop_clock.v drive-pin --instance 'u_reg_file.reg_rdata[8]' --pin CLK \
+	  --source 'u_reg_file.reg_rdata[9]'; \
+	$(call scan_rules_expect,flop_clock,$(SCANDEF),clocks); \
+	$(SCAN_RULES_VARIANT) $(SCAN_RULES_SELFTEST)/macro_enable.v tie-pin --instance u_pay0.u_macro --pin A_MEN --value 1; \
+	$(call scan_rules_expect,macro_enable,$(SCANDEF),macro_enables); \
+	chain=`awk '$$1 == "-" { chain = $$2 } /scan_lockup_/ { sub("chain_", "", chain); print chain; exit }' $(SCANDEF)`; \
+	$(SCAN_RULES_VARIANT) --scandef-out $(SCAN_RULES_SELFTEST)/no_lockup.scandef $(SCAN_RULES_SELFTEST)/no_lockup.v \
+	  skip-lockup --chain $$chain; \
+	$(call scan_rules_expect,no_lockup,$(SCAN_RULES_SELFTEST)/no_lockup.scandef,lockups); \
+	$(SCAN_RULES_VARIANT) --scandef-out $(SCAN_RULES_SELFTEST)/off_chain.scandef $(SCAN_RULES_SELFTEST)/off_chain.v \
+	  skip-scan-flop --chain 3 --depth 100; \
+	$(call scan_rules_expect,off_chain,$(SCAN_RULES_SELFTEST)/off_chain.scandef,coverage); \
+	$(SCAN_RULES_VARIANT) $(SCAN_RULES_SELFTEST)/short_chain.v skip-scan-flop --chain 3 --depth 100; \
+	$(call scan_rules_expect,short_chain,$(SCANDEF),chains); \
+	rm -f $(SCAN_RULES_SELFTEST)/*.v; \
+	echo "scan-rules-selftest: `[ $$status -eq 0 ] && echo PASS || echo FAIL`"; \
+	exit $$status
+
+# Chain report in the layout flow's form, from a scan definition alone
+chain-report:
+	mkdir -p $(dir $(CHAIN_REPORT))
+	python3 scripts/netlist/scan_chains.py $(SCANDEF) $(CHAIN_REPORT) report
 
 # Macro clocks no later than their capture flops
 sram-clock: ODB = $(FINAL_ODB)
