@@ -1,6 +1,6 @@
 # Power and IR workload recipes
 
-.PHONY: power ir-drop ir-drop-selftest
+.PHONY: power power-selftest ir-drop ir-drop-selftest
 
 ODB ?= $(FLOW_RESULTS)/3_place.odb
 POWER_DIR = build/power
@@ -93,6 +93,36 @@ power: $(foreach w,$(POWER_WINDOWS),$(POWER_DIR)/$(w)/power.json)
 	python3 scripts/power/power_check.py --busy $(POWER_DIR)/busy --idle $(POWER_DIR)/idle --bist $(POWER_DIR)/bist \
 	  --idle-limit-pct 15 --min-annotated-pct 90 > $(POWER_DIR)/power.txt; \
 	status=$$?; cat $(POWER_DIR)/power.txt; exit $$status
+
+# The idle window given as decode and decode as idle, and a decode window whose registers are
+# nearly all without activity, must each fail the power check
+POWER_SELFTEST_DIR = $(POWER_DIR)/power_selftest
+
+power-selftest:
+	@for window in $(POWER_WINDOWS); do \
+	  test -f $(POWER_DIR)/$$window/power.json && test -f $(POWER_DIR)/$$window/power.log || \
+	    { echo "power-selftest: FAIL, no power report of the $$window window"; exit 1; }; \
+	done
+	rm -rf $(POWER_SELFTEST_DIR)
+	mkdir -p $(POWER_SELFTEST_DIR)/unannotated
+	cp $(POWER_DIR)/busy/power.json $(POWER_SELFTEST_DIR)/unannotated/
+	sed -E 's/register outputs annotated [0-9]+ of/register outputs annotated 100 of/' $(POWER_DIR)/busy/power.log \
+	  > $(POWER_SELFTEST_DIR)/unannotated/power.log
+	status=0; \
+	for case in swapped unannotated; do \
+	  if [ $$case = swapped ]; then busy=$(POWER_DIR)/idle; idle=$(POWER_DIR)/busy; \
+	  else busy=$(POWER_SELFTEST_DIR)/unannotated; idle=$(POWER_DIR)/idle; fi; \
+	  python3 scripts/power/power_check.py --busy $$busy --idle $$idle --bist $(POWER_DIR)/bist \
+	    --idle-limit-pct 15 --min-annotated-pct 90 > $(POWER_SELFTEST_DIR)/$$case.txt; \
+	  judged=$$?; \
+	  grep "^power_check: [ai]" $(POWER_SELFTEST_DIR)/$$case.txt; \
+	  if [ $$judged -ne 0 ] && grep -q "^POWER FAIL" $(POWER_SELFTEST_DIR)/$$case.txt; then \
+	    echo "power-selftest: PASS, the $$case case fails as it must"; \
+	  else \
+	    echo "power-selftest: FAIL, the $$case case was not failed"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # The sign-off judges the static drop at its workload, so that workload must be the heavier of
 # decode and BIST
