@@ -67,16 +67,19 @@ $(BUILD)/final/$(DESIGN).def: $(BUILD)/route/$(DESIGN).def
 	cp $(FLOW_RESULTS)/6_final.v $(BUILD)/final/$(DESIGN).v
 	cp $(FLOW_RESULTS)/$(DESIGN).scandef $(BUILD)/final/$(DESIGN).scandef
 
-# Project checks on the final layout: scan shift, reset, BIST, power, the IR workload and macro clocks
+# Project checks on the final layout: scan shift, capture and rules, reset, TAP, BIST, power, the
+# IR workload and macro clocks, and the self-test of each
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_SCANDEF = $(FLOW_RESULTS)/$(DESIGN).scandef
 
 own-checks: $(BUILD)/final/$(DESIGN).def
 	status=0; \
-	for target in scan-sim reset-x-sim netlist-bist; do \
-	  $(MAKE) --no-print-directory $$target NETLIST=$(FINAL_NETLIST) || status=1; \
+	for target in scan-sim scan-capture scan-rules reset-x-sim tap-sim netlist-bist netlist-sims-selftest \
+	  scan-rules-selftest; do \
+	  $(MAKE) --no-print-directory $$target NETLIST=$(FINAL_NETLIST) SCANDEF=$(FINAL_SCANDEF) || status=1; \
 	done; \
-	for target in power ir-drop ir-drop-selftest sram-clock; do \
+	for target in power power-selftest ir-drop ir-drop-selftest sram-clock; do \
 	  $(MAKE) --no-print-directory $$target ODB=$(FINAL_ODB) || status=1; \
 	done; \
 	echo "own-checks: `[ $$status -eq 0 ] && echo PASS || echo FAIL`"; \

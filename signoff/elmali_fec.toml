@@ -87,3 +87,40 @@ reason = "state is only ever assigned the seventeen state codes 0 to 16, each an
 top = "elmali_fec_handshake_tb"
 files = ["tb/elmali_fec_monitor.sv", "tb/elmali_fec_handshake_tb.sv"]
 plusargs = ["+test=tables_cleared", "+test=back_to_back"]
+
+# Production-test checks, each on a final netlist with one planted fault. The netlist copy in
+# the run's build is changed in place, so the command reads it at its usual path.
+[[fault]]
+name = "stuck_macro_data_pin"
+needs = ["build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v"]
+build = "python3 scripts/netlist/netlist_variant.py build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v tie-pin --instance u_lst1.u_macro --pin A_DIN --bit 21 --value 0"
+command = "make netlist-bist"
+says = "macro 9 (LST1) reported failing"
+
+[[fault]]
+name = "inverted_xor_lane"
+needs = ["build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v", "build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/elmali_fec.scandef"]
+build = "python3 scripts/netlist/netlist_variant.py build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v invert-data --instance u_fec_core.u_payload_engine.u_lanes.sum[5]"
+command = "make scan-capture"
+says = "u_fec_core.u_payload_engine.u_lanes.sum[5]: expected"
+
+[[fault]]
+name = "clock_gate_test_pin_low"
+needs = ["build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v", "build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/elmali_fec.scandef"]
+build = "python3 scripts/netlist/netlist_variant.py build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v tie-pin --instance u_pay0.u_clock_gate.u_cell --pin SCE --value 0"
+command = "make scan-rules"
+says = "scan-rules: clock_gates FAIL"
+
+[[fault]]
+name = "tap_tdi_stuck"
+needs = ["build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v"]
+build = "python3 scripts/netlist/netlist_variant.py build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v tie-input --port tap_tdi --value 0"
+command = "make tap-sim"
+says = "tap: MISMATCH IDCODE"
+
+[[fault]]
+name = "short_scan_chain"
+needs = ["build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v", "build/elmali_fec/flow/reports/ihp-sg13g2/elmali_fec/base/scan_chains.txt"]
+build = "python3 scripts/netlist/netlist_variant.py build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v build/elmali_fec/flow/results/ihp-sg13g2/elmali_fec/base/6_final.v skip-scan-flop --chain 9 --depth 100"
+command = "make scan-sim"
+says = "MISMATCH: length"
