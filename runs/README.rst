@@ -11,9 +11,11 @@ Overflow is the global router's count of tracks short of the derated
 capacity; DRC is the router's count after detailed routing. Area is the
 standard-cell area, macros and fillers excluded. The record of the
 mutant check is in `Mutant check and a simulation mismatch <03_mutant_harness.rst>`_,
-and that of the routed-design checks and the IR workload on the final
+that of the routed-design checks and the IR workload on the final
 database of route-58c in `Routed-design checks and the IR workload on run 07
-<routed_checks.rst>`_.
+<routed_checks.rst>`_, and that of the production-test checks (BIST, scan
+capture and rules, TAP) on its final netlist in `Production test on the final
+netlist of run 07 <production_test.rst>`_.
 
 .. list-table::
    :header-rows: 1

@@ -69,7 +69,7 @@ many inactive columns, against 0.1% at 64 columns.
 |---|---|---|---|
 | decode cycles, K = 640 with 672 symbols | at most 45,000 | 38,412 | bench `+test=workload`, run 06 |
 | full BIST cycles, groups | at most 30,000, at most 4 | 21,593, 3 groups | bench `+test=bist`, run 06 |
-| BIST passes and reports a planted fault on the final netlist | required | pass; a stuck bit in TUP1 at address 165 reported as TUP1, address 165 | `make netlist-bist`, run 06 |
+| BIST passes and reports a planted fault on the final netlist | required | pass from the register port and the TAP; stuck cells in PAY1, LST2 and TUP1 and stuck data, address and mask pins in LOG0, DEG2 and DEG0 each reported at its expected address ([runs/production_test.rst](runs/production_test.rst)) | `make netlist-bist`, run 07 |
 | setup and hold in every mode | clean | not met: setup -5.70 ns in func, mbist and tap at the slow corner, -0.21 ns in capture; hold and recovery met | `signoff run --only slack`, run 07 |
 | static IR drop | at most 2% at 1.25 times the heavier load (1.6% at the load in sign-off) | sign-off: VDD 0.72%, VSS 0.90% at the decode load, pass (run 06); not judged on the layout of run 07, whose heavier load is decode (85.37 mW against 51.75 mW for BIST), the sign-off's workload | `signoff run`, run 06; `make ir-drop`, run 07 |
 | idle cell power | at most 15% of full load | 12.98% (8.48 mW) | `make power`, run 07 |
@@ -109,7 +109,9 @@ the project's sign-off.
 | `make routed-checks` | on the final database, the worst setup and hold slack of every mode at both corners, constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies and unrouted nets; each fails unless `signoff/pending` lists its key (`routed_setup_slack_func_slow` and the like). `make routed-checks-selftest` shows each check failing on a bad copy of the constraints or the database |
 | `make equivalence` | proves the routed netlist equal to the RTL, with scan_en held low |
 | `make equivalence-selftest` | the same proof on two netlist copies with a planted fault each, which must end not equivalent |
-| `make own-checks` | scan shift, reset, BIST, power, IR workload and macro clock checks on the final layout |
+| `make own-checks` | on the final layout: scan shift, scan capture against the RTL, scan rules, reset, TAP, BIST, power, IR workload and macro clock checks, and the self-test of each |
+| `make scan-rules` | chains, lockup latches, clocks, resets, clock gates and macro enables of a netlist and its scan definition in shift and capture; `make scan-rules-selftest` breaks each rule in a netlist copy |
+| `make chain-report` | the flow's chain report, written from a scan definition (`SCANDEF=`) for a database that lacks it |
 | `make model` | regenerates the bench cases and runs the model's self-test |
 | `make bench` | the twelve bench runs through `signoff run --only bench` |
 | `make picture` | the layout picture above |
