@@ -598,8 +598,7 @@ def main():
         if name in on_chain:
             continue
         if clock_of.get(name) == args.off_chain_clock:
-            listed.append(f"{name}: on {args.off_chain_clock}, the TAP's clock, which the specification keeps "
-                          f"off the chains")
+            listed.append(f"{name}: on {args.off_chain_clock}, the TAP's clock, kept off the chains")
         else:
             missing.append(f"{name} ({master}, clock {clock_of.get(name)}): on no chain")
     report.line()
