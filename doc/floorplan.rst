@@ -5,17 +5,19 @@ The block is a rectangle of 1.3:1, wide along the west-to-east data flow.
 Symbols enter on the west side, source symbols leave on the east side, the
 register port is on the north side and the TAP and scan ports are on the
 south side. The outline follows from the synthesized cell area: the core is
-the macro area plus the cell area over 58% of the area beside the macros.
-The specified starting utilization of 62% gives a die of 6.68 mm2 that places
-at 78% and does not route through the macro rows (runs 02 and 04). At 58% the
-die is 6.97 mm2, still inside the die plan of 7 mm2.
+the macro area plus the cell area over 58% of the area beside the macros,
+both sides rounded down to the site and row grid. The specified starting
+utilization of 62% would give a die of 6.69 mm2, inside the specification's
+outline of 6.7 mm2, but three floorplans at 62% overflowed in global routing
+(``runs/09_outline_62.rst``). At 58% the die is 6.98 mm2, inside the die plan
+of 7 mm2 and over the outline.
 
 Outline
 -------
 
-The figures below come from the floorplan stage of the routed run (``make
+The figures below come from the floorplan stage of run 11 (``make
 floorplan``, report ``floorplan_outline.txt``), with the netlist synthesized
-from the RTL of commit ec75806.
+from the RTL with the review T4 fix.
 
 .. list-table::
    :header-rows: 1
@@ -23,17 +25,17 @@ from the RTL of commit ec75806.
    * - figure
      - value
    * - synthesized cell area
-     - 2.503 mm2
+     - 2.509 mm2
    * - macro area
      - 2.547 mm2
    * - core
-     - 2,987.0 um x 2,298.2 um, 6.865 mm2
+     - 2,988.96 um x 2,298.24 um, 6.869 mm2
    * - die
-     - 3,007.0 um x 2,318.2 um, 6.971 mm2, within the 7 mm2 plan
+     - 3,008.96 um x 2,318.24 um, 6.976 mm2, within the 7 mm2 plan
    * - aspect ratio
      - 1.30
    * - utilization beside the macros
-     - 58.0%
+     - 58.05%
 
 Regions
 -------
@@ -133,8 +135,12 @@ Power grid
 ----------
 
 The grid has Metal1 rails under the cell rows and TopMetal1 straps across
-the core, spaced so that a VDD strap lies on each quarter of the core width.
-The straps are 26 um wide in pairs at 83 um, because the block is fed at only
+the core, in pairs at an even pitch of 82.6 um that start 28 um inside each
+edge of the core, so that both nets have a full-height strap beside the macro
+rows at each end. A pattern centred on the quarter points left the westmost
+VSS strap as pieces beside the south rows, and the drop there was 2.2% on VSS
+(run 07); with the new pattern it is 0.66% (run 11). The straps are 26 um
+wide, because the block is fed at only
 five points a rail and the current must spread from them through TopMetal1.
 This brings TopMetal1 to 60% of the die, inside the kit's density window of
 25% to 70%. The rail vias under a strap are two cuts wide, so that Metal2 and
@@ -145,7 +151,7 @@ Over each macro, Metal5 strap pairs cross its VDD! band (the lowest 38.8 um)
 and its VDDARRAY! band and reach its Metal4 supply pins; elsewhere Metal5 is
 left to signals. The chip's TopMetal2 straps run west to east in VDD and VSS
 pairs at a quarter, half and three quarters of the core height, VSS 20 um
-north of VDD. Each rail is fed at five points on its own TopMetal1 straps:
+north of VDD. Each rail is fed at five points on the nearest TopMetal1 strap of its net (grid step's report of run 11):
 
 .. list-table::
    :header-rows: 1
@@ -153,11 +159,11 @@ north of VDD. Each rail is fed at five points on its own TopMetal1 straps:
    * - rail
      - feed points (x, y in um)
    * - VDD
-     - (756.7, 585.0), (2,250.0, 585.0), (1,503.4, 1,158.6), (756.7, 1,732.2),
-       (2,250.0, 1,732.2)
+     - (781.6, 585.0), (2,268.6, 585.0), (1,525.1, 1,158.6), (781.6, 1,732.2),
+       (2,268.6, 1,732.2)
    * - VSS
-     - (715.2, 605.0), (2,208.5, 605.0), (1,461.9, 1,178.6), (715.2, 1,752.2),
-       (2,208.5, 1,752.2)
+     - (740.3, 605.0), (2,227.2, 605.0), (1,483.8, 1,178.6), (740.3, 1,752.2),
+       (2,227.2, 1,752.2)
 
 These ten points are the power sources of the sign-off configuration.
 

@@ -94,3 +94,33 @@ checks (BIST, scan capture and rules, TAP) on its final netlist in
      - `Wider row gaps, ECO on extracted wires, RTL freeze <07_wide_gaps.rst>`_,
        `Whole sign-off of run 07 <08_signoff_of_run_07.rst>`_,
        `Equivalence of the routed netlist <eq_pairing.rst>`_
+   * - route-58d (run 09)
+     - 383aa98
+     - detailed route (no violations); ECO not run, results cleared
+     - +0.091 (after the tree, estimates)
+     - not judged
+     - +0.041 (after the tree, estimates)
+     - 38,525
+     - 0
+     - not measured
+     - `Every mode in every repair <10_every_mode.rst>`_
+   * - place-62c (run 10)
+     - 92b3cd9
+     - clock tree; global route stopped
+     - +0.077 (after the tree, estimates)
+     - not judged
+     - +0.035 (after the tree, estimates)
+     - 49,592
+     - not run
+     - not measured
+     - `The 62% outline <09_outline_62.rst>`_
+   * - route-58e (run 11)
+     - 0d2bee9
+     - GDS, sign-off subset (slack, electrical, ir, clocks, crossings, goals)
+     - -3.455 (sign-off, func slow)
+     - -309.2 (sign-off, func slow)
+     - -0.184 (sign-off, func slow)
+     - 38,525
+     - 0
+     - not measured
+     - `Every mode in every repair <10_every_mode.rst>`_

@@ -12,56 +12,56 @@ elimination in a flop array, and sends the K source symbols out over a second
 
 ## Status
 
-**RTL freeze is declared at commit f187821.** Synthesis of that RTL gives
-134,935 cells (30,470 registers) and a cell area of 2.506 mm2 at the
-floorplan. From here on an RTL change needs a reason from a report, a review
-finding or a failing test, given in its commit. The last RTL changes before
-freeze closed review rows T9, T10 and T11 (the crossings check's two unsafe
-reset-domain crossings in the register bridge, and a row degree that
-K > 42 S overflowed). Review row T4 (a first beat held through BIST) was
-fixed after freeze under that rule.
+The design is **not signed off**. The figures below come from run 11 (layout
+of commit 0d2bee9) unless the table names another run; see
+[runs/10_every_mode.rst](runs/10_every_mode.rst).
 
-The design is **not signed off**. Two runs give the figures:
+**RTL freeze is declared at commit f187821** (134,935 cells, 30,470
+registers). Review row T4 (a first beat held through BIST) was fixed after
+freeze under the change rule; synthesis of the current RTL gives 134,959
+cells.
 
-- Run 06 (commit ec75806, the RTL before freeze, 40 um row gaps) had the
-  last **whole sign-off run**, [runs/06_second_route.rst](runs/06_second_route.rst):
-  SIGNOFF FAIL with 25 checks passed, among them drc, lvs, ir, gatesim,
-  equiv, rtl, routing, antenna, coverage and mutants.
-- Run 07 (commit 4453115, the frozen RTL, 120 um row gaps, ECO on extracted
-  wires), [runs/07_wide_gaps.rst](runs/07_wide_gaps.rst), had a **sign-off
-  subset** (crossings, slack, electrical, clocks) and the project's own
-  checks. Crossings now pass with no unlisted crossing, hold and recovery are
-  met in every mode, and port skew is within its limits. Slack fails with
-  -5.70 ns of setup in func at the slow corner, which the capture-mode hold
-  repair caused on the register port's crossing paths, and electrical with
-  105 slew and 24 load misses. Scan shift, the reset check, BIST on the
-  final netlist, macro clocks and idle power pass. The project's own grid
-  solve read VSS 11.89% at 1.25 times the load there; it is retired, because
-  the drop is the sign-off's to judge, and `make ir-drop` now checks only
-  that the sign-off's workload is the heavier load (decode at 85.37 mW
-  against BIST at 51.75 mW on this layout). The routed-design checks on this
-  layout ([runs/routed_checks.rst](runs/routed_checks.rst)) find the setup
-  miss in func, mbist and tap (-5.40 ns in this check) and
-  unconstrained endpoints in every mode.
+**Closed in this round:**
 
-The project's equivalence proof finds the routed netlist of run 07 equal to
-the frozen RTL, where a read past the end of a vector in the RTL may give
-any value ([runs/eq_pairing.rst](runs/eq_pairing.rst)).
+- The register port's crossing paths: every repair now times func, shift,
+  capture, mbist and tap at both corners at once, and the reg_clk tree is
+  delayed to the insertion delay of the core_clk registers it exchanges data
+  with, so no capture hold buffer breaks the functional 8 ns bound (run 07:
+  -5.70 ns). Crossings pass.
+- The static drop: the grid's TopMetal1 pairs now start 28 um inside each
+  edge; the sign-off reads VDD 0.53% and VSS 0.66% at the decode workload,
+  against 1.6% (run 07: VSS 2.238%).
+- Review T4, the routed-design checks in CI, the equivalence proof in CI
+  (equivalent, where a read past the end of a vector in the RTL may give any
+  value: [runs/eq_pairing.rst](runs/eq_pairing.rst)), the hand-off views
+  (`make handoff`), and the production-test checks on the final netlist
+  ([runs/production_test.rst](runs/production_test.rst), on run 07's
+  netlist).
 
-**Open**, each in `signoff/pending` with its figure: slack and electrical;
-the record of a whole run (`runs/signoff.csv`, written by a whole run with
-`make signoff SIGNOFF_ARGS=--record`); the static drop and the outline goal
-(whole sign-off of run 07); the unconstrained endpoints and setup misses of
-the routed-design checks.
+**Open**, each in `signoff/pending` with its figure and cause:
 
-The floorplan starts at 58% of the area beside the macros instead of the
-specified 62%, because the 62% placement does not route through the macro
-rows ([runs/04_routability.rst](runs/04_routability.rst)); the die is
-6.973 mm2, inside the die plan of 7 mm2. `ELIM_COLS` is 40, the lowest
-accepted value, because every accepted value synthesizes above the planned
-110,000 cells ([runs/01_first_synthesis.rst](runs/01_first_synthesis.rst));
-at 5% overhead the reference model then fails 21% of K = 640 blocks with too
-many inactive columns, against 0.1% at 64 columns.
+- Slack: setup -3.46 ns in func at the slow corner (payload-engine paths),
+  recovery -2.90 ns and scan-enable setup -1.86 ns in capture into the write
+  flops in the macros' strips, hold -0.17 ns at the fast corner.
+- Electrical: 256 slew and 48 load misses, mostly long nets into the strips
+  and a reset-tree branch.
+- Clocks: port skew in shift and capture (the strips' flops hang on the
+  macros' late gated branches) and clock slew at the typical corner.
+- The outline goal of 6.7 mm2: three floorplans at the specified 62% did not
+  route ([runs/09_outline_62.rst](runs/09_outline_62.rst)), so the block
+  stays at 58%, 6.976 mm2, inside the die plan of 7 mm2.
+- Global routing still overflows the derated capacity (38,525 tracks; the
+  router leaves no violations).
+- Placed slack in mbist and tap on ideal clocks, which the repair after the
+  tree closes.
+
+No whole sign-off has been run on run 11; the last whole run is that of run
+07 ([runs/08_signoff_of_run_07.rst](runs/08_signoff_of_run_07.rst)), whose
+figures are in `runs/signoff.csv`. `ELIM_COLS` is 40, the lowest accepted
+value, because every accepted value synthesizes above the planned 110,000
+cells ([runs/01_first_synthesis.rst](runs/01_first_synthesis.rst)); at 5%
+overhead the reference model then fails 21% of K = 640 blocks with too many
+inactive columns, against 0.1% at 64 columns.
 
 ## Targets
 
@@ -70,15 +70,15 @@ many inactive columns, against 0.1% at 64 columns.
 | decode cycles, K = 640 with 672 symbols | at most 45,000 | 38,412 | bench `+test=workload`, run 06 |
 | full BIST cycles, groups | at most 30,000, at most 4 | 21,593, 3 groups | bench `+test=bist`, run 06 |
 | BIST passes and reports a planted fault on the final netlist | required | pass from the register port and the TAP; stuck cells in PAY1, LST2 and TUP1 and stuck data, address and mask pins in LOG0, DEG2 and DEG0 each reported at its expected address ([runs/production_test.rst](runs/production_test.rst)) | `make netlist-bist`, run 07 |
-| setup and hold in every mode | clean | not met: setup -5.70 ns in func, mbist and tap at the slow corner, -0.21 ns in capture; hold and recovery met | `signoff run --only slack`, run 07 |
-| static IR drop | at most 2% at 1.25 times the heavier load (1.6% at the load in sign-off) | sign-off: VDD 0.72%, VSS 0.90% at the decode load, pass (run 06); not judged on the layout of run 07, whose heavier load is decode (85.37 mW against 51.75 mW for BIST), the sign-off's workload | `signoff run`, run 06; `make ir-drop`, run 07 |
+| setup and hold in every mode | clean | not met: setup -3.46 ns in func and -1.86 ns in capture at the slow corner, hold -0.17 ns at the fast corner, recovery -2.90 ns | `signoff run --only slack`, run 11 |
+| static IR drop | at most 2% at 1.25 times the heavier load (1.6% at the load in sign-off) | VDD 0.53%, VSS 0.66% at the decode load, pass; decode is the heavier load (85.37 mW against 51.75 mW for BIST, run 07) | `signoff run --only ir`, run 11; `make ir-drop`, run 07 |
 | idle cell power | at most 15% of full load | 12.98% (8.48 mW) | `make power`, run 07 |
-| chain lengths | within 1% | 1,884 to 1,885 flops, 0.05% | `make check-floorplan`, run 07 |
+| chain lengths | within 1% | 1,884 to 1,885 flops, 0.05% | `make check-floorplan`, run 11 |
 | line and branch coverage | at least 90% | 99.47% of lines, 99.08% of branches | `signoff run --only coverage` on 4453115 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 on the default draw | `signoff run --only mutants` on 4453115 (frozen RTL) |
 | routed netlist equal to the RTL | proved | equivalent, scan_en low, 33 s at 4 threads | `make equivalence`, run 07 |
-| cells | about 110,000 | 134,935 synthesized | `make synth`, run 07 |
-| die area | within 7 mm2 | 6.973 mm2 (3,008.0 um x 2,318.2 um) | `make floorplan`, run 07 |
+| cells | about 110,000 | 134,959 synthesized | `make synth`, run 11 |
+| die area | within 7 mm2 (plan); at most 6.7 mm2 (outline goal) | 6.976 mm2 (3,008.96 um x 2,318.24 um): plan met, outline goal not met | `make floorplan`, run 11 |
 
 ## Documents
 
