@@ -76,7 +76,7 @@ inactive columns, against 0.1% at 64 columns.
 | chain lengths | within 1% | 1,884 to 1,885 flops, 0.05% | `make check-floorplan`, run 11 |
 | line and branch coverage | at least 90% | 99.47% of lines, 99.08% of branches | `signoff run --only coverage` on 4453115 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 on the default draw | `signoff run --only mutants` on 4453115 (frozen RTL) |
-| routed netlist equal to the RTL | proved | equivalent, scan_en low, 33 s at 4 threads | `make equivalence`, run 07 |
+| routed netlist equal to the RTL | proved | equivalent, scan_en low (14 min at 8 threads with the reference build) | `make equivalence`, run 11 |
 | cells | about 110,000 | 134,959 synthesized | `make synth`, run 11 |
 | die area | within 7 mm2 (plan); at most 6.7 mm2 (outline goal) | 6.976 mm2 (3,008.96 um x 2,318.24 um): plan met, outline goal not met | `make floorplan`, run 11 |
 
