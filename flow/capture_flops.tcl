@@ -43,6 +43,21 @@ foreach macro [$block getInsts] {
       }
     }
   }
+  # The registers on the macro's gated clock, and its clock gate, go with them, so that
+  # the gated branch stays at the macro. In run 11 one enable flop left in the open drew
+  # the branch 450 um away and back, and the branch arrived 2 ns after the mean.
+  set clock_net [[$macro findITerm A_CLK] getNet]
+  if {$clock_net ne "NULL"} {
+    foreach iterm [$clock_net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $macro} {
+        continue
+      }
+      if {[$iterm isOutputSignal] || [[$inst getMaster] isSequential]} {
+        lappend flops $inst
+      }
+    }
+  }
   set flops [lsort -unique $flops]
   if {![llength $flops]} {
     continue

@@ -55,6 +55,8 @@ export PRE_IO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/reset_trees.tcl
 export RESET_TREE_MIN_LOADS = 200
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/place_repair.tcl
+# Longest unbuffered wire in placement and tree repair (um)
+export MAX_WIRE_UM = 500
 export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -86,7 +88,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ECO on the routed database in place of the density fill, which this kit does not use
 export POST_DENSITY_FILL_TCL = $(DESIGN_HOME)/tools/eco.tcl
-export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Rounds of routed repair; margins over the typical extraction for the sign-off's slow
+# and fast wire corners; the share of area that 1% of the period is worth there
+export ECO_ROUNDS = 3
+export ECO_SETUP_MARGIN = 0.3
+export ECO_HOLD_MARGIN = 0.15
+export ECO_AREA_PER_PERIOD = 20
 
 # Fill with filler cells alone, since decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

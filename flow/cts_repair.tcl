@@ -11,8 +11,8 @@ report_scene_slacks tree
 report_checks -path_delay min -format full_clock_expanded -digits 3
 
 # Buffer the nets whose loads moved with the tree, among them the clock gates' test
-# enables, then repair setup and hold in every scene and legalize
-repair_design_helper
+# enables, and long wires, then repair setup and hold in every scene and legalize
+repair_design -max_wire_length $::env(MAX_WIRE_UM) -verbose
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -1,11 +1,23 @@
 # Timing repair after legalization
 
+# Build the reset and scan-enable trees again from the legal placement. The trees drawn
+# before global placement grouped their loads by where they stood then; placement moved
+# them, and run 11's reset tree had leaf nets of 0.5 pF with a 6 ns slew (recovery
+# -2.90 ns) and scan_en came 1.86 ns late in capture.
+source $::env(DESIGN_HOME)/flow/buffer_tree.tcl
+utl::info FLW 936 "Trees rebuilt from the placement: [rebuild_buffer_trees]."
+global_connect
+detailed_placement
+
 # Repair setup in every mode on the legal placement, which the stock flow leaves for after
 # the clock tree, so that the placed timing is read on sized cells. Setup binds at the
-# slow corner alone, and the fast scenes would double the memory.
+# slow corner alone, and the fast scenes would double the memory. Long wires get buffers
+# first: in run 11 nets of 3 mm behind small gates (0.7 to 1.0 pF) made the worst
+# paths of the payload engine once routed.
 set ::mode_corners slow
 source $::env(DESIGN_HOME)/flow/modes.tcl
 estimate_parasitics -placement
+repair_design -max_wire_length $::env(MAX_WIRE_UM) -verbose
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0.0
 detailed_placement
 estimate_parasitics -placement
