@@ -42,54 +42,23 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $kept registers and clock cells kept as routed"
 
-# Note every cell's place and master, to find the nets that the repairs touch
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# Repair slew and load limits, setup and hold on the routed parasitics, in every scene
-# at once, so that no hold buffer breaks another mode's setup. Setup moves no cells: a
-# pass that did moved thousands in the crowded channels, whose nets then left shorts
-# when they were routed again.
+# Repair slew and load limits, setup and hold on extracted parasitics of the routed
+# wires, in every scene at once, so that no hold buffer breaks another mode's setup; each
+# round routes its changes, extracts again and is undone if it loses. Run 11 repaired on
+# global-route estimates, which missed the detours that the router then drew: -1.58 ns
+# after the ECO by its own extraction, -3.46 ns at sign-off. Setup moves no cells: a pass
+# that did moved thousands in the crowded channels, whose nets then left shorts when they
+# were routed again. The margins stand for what sign-off's slow and fast wire corners add
+# to the typical extraction that the router's timer reads.
 remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design_helper
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_cell_moves
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
-detailed_placement
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+repair_routed_timing -rounds $::env(ECO_ROUNDS) \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -repair_args {-skip_pin_swap -skip_gate_cloning -skip_cell_moves} \
+  -route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt]
 
-# Take the wires off every net of a new, moved or resized cell, then route them again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-
-# Repair antennas on the rerouted nets, and mend what the router left
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-}
+# Mend what the router left
 set left [finish_route]
 puts "ECO: $left router markers left"
 
