@@ -6,13 +6,14 @@ source $::env(DESIGN_HOME)/flow/clock_balance.tcl
 # mean clock arrival at the registers
 set ::clock_tree_built 1
 source $::env(DESIGN_HOME)/flow/modes.tcl
+source $::env(DESIGN_HOME)/flow/macro_clocks.tcl
 estimate_parasitics -placement
 report_scene_slacks tree
 report_checks -path_delay min -format full_clock_expanded -digits 3
 
 # Buffer the nets whose loads moved with the tree, among them the clock gates' test
-# enables, and long wires, then repair setup and hold in every scene and legalize
-repair_design -max_wire_length $::env(MAX_WIRE_UM) -verbose
+# enables, then repair setup and hold in every scene and legalize
+repair_design_helper
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -11,13 +11,12 @@ detailed_placement
 
 # Repair setup in every mode on the legal placement, which the stock flow leaves for after
 # the clock tree, so that the placed timing is read on sized cells. Setup binds at the
-# slow corner alone, and the fast scenes would double the memory. Long wires get buffers
-# first: in run 11 nets of 3 mm behind small gates (0.7 to 1.0 pF) made the worst
-# paths of the payload engine once routed.
+# slow corner alone, and the fast scenes would double the memory. A limit on wire
+# length (500 um, run 12) added 9,738 buffers here and 7,458 after the tree, and their
+# churn raised global-route overflow; the routed ECO now sees long wires as routed.
 set ::mode_corners slow
 source $::env(DESIGN_HOME)/flow/modes.tcl
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_UM) -verbose
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0.0
 detailed_placement
 estimate_parasitics -placement

@@ -1,0 +1,159 @@
+# Macro clocks ahead of their registers
+
+# The SRAMs ask 0.36 to 0.41 ns of hold at their data, mask and address pins at the fast
+# corner, against a clock-to-output of about 0.15 ns of the registers that drive them
+# from the strip. With each macro's gated branch balanced, every such pin needed a delay
+# cell (run 12: 3,755 hold buffers, most of them at the macros' pin edges, where global
+# routing then overflowed). The macro sits only a level or two below its clock gate, so
+# it cannot be clocked much earlier: instead the macro's clock pins get a buffer of their
+# own at the gate's output, and the rest of the gated branch a chain of buffers behind
+# the gate, until the registers that drive the macro are clocked MACRO_CLOCK_LEAD ns (slow
+# corner) after it. The read path gains the same time; its capture flops keep the
+# macro's 2.3 ns clock-to-output at the fast corner for hold. A lead of 0 leaves the tree
+# as built.
+set block [ord::get_db_block]
+set lead $::env(MACRO_CLOCK_LEAD)
+if {$lead <= 0} {
+  utl::info FLW 984 "Macro clocks: left as the tree built them."
+  return
+}
+set dbu [$block getDbUnitsPerMicron]
+
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc is_clock_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}
+}
+proc arrival_of {pin_name} {
+  get_property [get_pins $pin_name] arrival_max_rise
+}
+
+# The earliest clock of the registers that drive a macro's inputs
+proc driver_clock {macro} {
+  set earliest {}
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [string match *CLK $pin] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver_inst [$iterm getNet]]
+    if {$driver ne "NULL" && [[$driver getMaster] isSequential] && [$driver findITerm CLK] ne "NULL"} {
+      set arrival [arrival_of [$driver getName]/CLK]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+  }
+  return $earliest
+}
+
+estimate_parasitics -placement
+set master_clock [[ord::get_db] findMaster sg13g2_buf_8]
+set master_delay [[ord::get_db] findMaster sg13g2_buf_4]
+set branches {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set name [$macro getName]
+  set net [[$macro findITerm A_CLK] getNet]
+  if {$net ne [[$macro findITerm A_BIST_CLK] getNet]} {
+    utl::error FLW 980 "Macro clocks: $name has A_CLK and A_BIST_CLK on different nets."
+  }
+  set before [arrival_of $name/A_CLK]
+  # Up the branch to the clock gate's output
+  set parity 0
+  while {1} {
+    set driver [net_driver_inst $net]
+    if {$driver eq "NULL" || ![is_clock_repeater $driver]} {
+      break
+    }
+    if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      set parity [expr {1 - $parity}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver eq "NULL" || $parity || ![[$driver getMaster] isSequential] && ![string match *lgcp* [[$driver getMaster] getName]]} {
+    utl::warn FLW 981 "Macro clocks: $name is not behind a clock gate; left as built."
+    continue
+  }
+  set gate $driver
+  set top $net
+  lassign [$gate getLocation] gx gy
+
+  # The macro's own buffer at the gate
+  set label [regsub -all {[^A-Za-z0-9]} [string map {.u_macro {}} $name] _]
+  set buffer [odb::dbInst_create $block $master_clock macro_clock_$label]
+  set own [odb::dbNet_create $block clknet_macro_$label]
+  $own setSigType CLOCK
+  set loads {}
+  foreach iterm [$top getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  [$buffer findITerm A] connect $top
+  [$buffer findITerm X] connect $own
+  $buffer setLocation $gx $gy
+  $buffer setPlacementStatus PLACED
+  foreach pin {A_CLK A_BIST_CLK} {
+    set iterm [$macro findITerm $pin]
+    $iterm disconnect
+    $iterm connect $own
+  }
+  dict set branches $name [list $macro $top $loads $gx $gy $label $before]
+}
+utl::info FLW 985 "Macro clocks: [dict size $branches] macros on buffers of their own at their gates."
+
+# Delay the rest of each branch, in two passes: a first estimate at 0.1 ns a buffer, then
+# what is still short
+set delays [dict create]
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  dict for {name branch} $branches {
+    lassign $branch macro top loads gx gy label before
+    set macro_clock [arrival_of $name/A_CLK]
+    set registers [driver_clock $macro]
+    if {$registers eq ""} {
+      continue
+    }
+    set short [expr {$macro_clock + $lead - $registers}]
+    set count [expr {$short > 0 ? int(ceil($short / 0.1)) : 0}]
+    set have [expr {[dict exists $delays $name] ? [dict get $delays $name] : 0}]
+    set count [expr {min($count, 12 - $have)}]
+    for {set i 0} {$i < $count} {incr i} {
+      # A new stage between the gate's output and the branch
+      set index [expr {$have + $i}]
+      set stage [odb::dbInst_create $block $master_delay macro_delay_${label}_$index]
+      set out [odb::dbNet_create $block clknet_macro_delay_${label}_$index]
+      $out setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$stage findITerm A] connect $top
+      [$stage findITerm X] connect $out
+      $stage setLocation $gx $gy
+      $stage setPlacementStatus PLACED
+      set loads [list [$stage findITerm A]]
+    }
+    dict set delays $name [expr {$have + $count}]
+    dict set branches $name [list $macro $top $loads $gx $gy $label $before]
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
+dict for {name branch} $branches {
+  lassign $branch macro top loads gx gy label before
+  set registers [driver_clock $macro]
+  utl::info FLW 982 [format "Macro clocks: %-16s clock %.3f ns (was %.3f), its registers from %s ns, %d delay buffers." \
+    $name [arrival_of $name/A_CLK] $before [expr {$registers eq "" ? "-" : [format %.3f $registers]}] \
+    [expr {[dict exists $delays $name] ? [dict get $delays $name] : 0}]]
+}
