@@ -55,6 +55,8 @@ export PRE_IO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/reset_trees.tcl
 export RESET_TREE_MIN_LOADS = 200
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/place_repair.tcl
+# Longest unbuffered wire in placement repair (um); 0 for no limit
+export MAX_WIRE_UM = 1400
 export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -76,8 +78,8 @@ export PRE_CTS_TCL = $(DESIGN_HOME)/flow/clock_gates.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/cts_repair.tcl
-# How far ahead of its registers each macro is clocked, at the slow corner (ns)
-export MACRO_CLOCK_LEAD = 0.5
+# How far ahead of its registers each macro is clocked, at the fast corner (ns)
+export MACRO_CLOCK_LEAD = 0.4
 
 # Routing with antenna repair after global and detailed routing. The repairs on global
 # routes add buffers that the macro rows' passages have no tracks for, so they are left

@@ -7,8 +7,8 @@
 # routing then overflowed). The macro sits only a level or two below its clock gate, so
 # it cannot be clocked much earlier: instead the macro's clock pins get a buffer of their
 # own at the gate's output, and the rest of the gated branch a chain of buffers behind
-# the gate, until the registers that drive the macro are clocked MACRO_CLOCK_LEAD ns (slow
-# corner) after it. The read path gains the same time; its capture flops keep the
+# the gate, until the registers that drive the macro are clocked MACRO_CLOCK_LEAD ns after
+# it at the fast corner, where hold binds. The read path gains the same time; its capture flops keep the
 # macro's 2.3 ns clock-to-output at the fast corner for hold. A lead of 0 leaves the tree
 # as built.
 set block [ord::get_db_block]
@@ -54,6 +54,7 @@ proc driver_clock {macro} {
   return $earliest
 }
 
+set_scene fast
 estimate_parasitics -placement
 set master_clock [[ord::get_db] findMaster sg13g2_buf_8]
 set master_delay [[ord::get_db] findMaster sg13g2_buf_4]
@@ -112,8 +113,8 @@ foreach macro [$block getInsts] {
 }
 utl::info FLW 985 "Macro clocks: [dict size $branches] macros on buffers of their own at their gates."
 
-# Delay the rest of each branch, in two passes: a first estimate at 0.1 ns a buffer, then
-# what is still short
+# Delay the rest of each branch, in two passes: a first estimate at 0.06 ns a buffer (fast
+# corner), then what is still short
 set delays [dict create]
 for {set pass 0} {$pass < 2} {incr pass} {
   estimate_parasitics -placement
@@ -125,9 +126,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
       continue
     }
     set short [expr {$macro_clock + $lead - $registers}]
-    set count [expr {$short > 0 ? int(ceil($short / 0.1)) : 0}]
+    set count [expr {$short > 0 ? int(ceil($short / 0.06)) : 0}]
     set have [expr {[dict exists $delays $name] ? [dict get $delays $name] : 0}]
-    set count [expr {min($count, 12 - $have)}]
+    set count [expr {min($count, 16 - $have)}]
     for {set i 0} {$i < $count} {incr i} {
       # A new stage between the gate's output and the branch
       set index [expr {$have + $i}]
@@ -157,3 +158,4 @@ dict for {name branch} $branches {
     $name [arrival_of $name/A_CLK] $before [expr {$registers eq "" ? "-" : [format %.3f $registers]}] \
     [expr {[dict exists $delays $name] ? [dict get $delays $name] : 0}]]
 }
+set_scene slow

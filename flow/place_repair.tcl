@@ -11,12 +11,18 @@ detailed_placement
 
 # Repair setup in every mode on the legal placement, which the stock flow leaves for after
 # the clock tree, so that the placed timing is read on sized cells. Setup binds at the
-# slow corner alone, and the fast scenes would double the memory. A limit on wire
-# length (500 um, run 12) added 9,738 buffers here and 7,458 after the tree, and their
-# churn raised global-route overflow; the routed ECO now sees long wires as routed.
+# slow corner alone, and the fast scenes would double the memory. Wires longer than
+# MAX_WIRE_UM get buffers first (0 for none): the payload engine's write-data cones run
+# 2 to 3 mm to the macro strips behind small gates, which repair missed on placement
+# estimates and the crowded routed ECO could not mend (runs 11 and 14). A limit of 500 um
+# (run 12) added 9,738 buffers here and 7,458 after the tree, whose churn raised global-
+# route overflow; a wire is fastest with repeaters about 1,470 um apart at the slow corner.
 set ::mode_corners slow
 source $::env(DESIGN_HOME)/flow/modes.tcl
 estimate_parasitics -placement
+if {$::env(MAX_WIRE_UM) > 0} {
+  repair_design -max_wire_length $::env(MAX_WIRE_UM) -verbose
+}
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0.0
 detailed_placement
 estimate_parasitics -placement
