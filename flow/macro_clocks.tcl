@@ -31,11 +31,19 @@ proc is_clock_repeater {inst} {
   set master [[$inst getMaster] getName]
   expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}
 }
-proc arrival_of {pin_name} {
-  get_property [get_pins $pin_name] arrival_max_rise
+# The rising arrival of core_clk at a pin in the fast scene, early (min) or late (max)
+proc arrival_of {pin_name {which max}} {
+  sta::with_output_to_variable text {
+    report_arrival -scene fast -digits 4 [get_pins $pin_name]
+  }
+  if {![regexp {\(core_clk \^\) r ([0-9.eE+-]+):([0-9.eE+-]+)} $text match early late]} {
+    utl::error FLW 986 "Macro clocks: no core_clk arrival at $pin_name."
+  }
+  expr {$which eq "min" ? $early : $late}
 }
 
-# The earliest clock of the registers that drive a macro's inputs
+# The earliest clock of the registers that drive a macro's inputs, against which the
+# macro's latest clock is held
 proc driver_clock {macro} {
   set earliest {}
   foreach iterm [$macro getITerms] {
@@ -45,7 +53,7 @@ proc driver_clock {macro} {
     }
     set driver [net_driver_inst [$iterm getNet]]
     if {$driver ne "NULL" && [[$driver getMaster] isSequential] && [$driver findITerm CLK] ne "NULL"} {
-      set arrival [arrival_of [$driver getName]/CLK]
+      set arrival [arrival_of [$driver getName]/CLK min]
       if {$earliest eq "" || $arrival < $earliest} {
         set earliest $arrival
       }
@@ -54,7 +62,6 @@ proc driver_clock {macro} {
   return $earliest
 }
 
-set_scene fast
 estimate_parasitics -placement
 set master_clock [[ord::get_db] findMaster sg13g2_buf_8]
 set master_delay [[ord::get_db] findMaster sg13g2_buf_4]
@@ -158,4 +165,3 @@ dict for {name branch} $branches {
     $name [arrival_of $name/A_CLK] $before [expr {$registers eq "" ? "-" : [format %.3f $registers]}] \
     [expr {[dict exists $delays $name] ? [dict get $delays $name] : 0}]]
 }
-set_scene slow
