@@ -13,7 +13,10 @@ proc eco_report {title} {
   report_scene_slacks $title
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_limits_$title.rpt
-  puts "ECO: [exec grep -c VIOLATED $::env(REPORTS_DIR)/eco_limits_$title.rpt] slew and load misses $title"
+  set report [open $::env(REPORTS_DIR)/eco_limits_$title.rpt]
+  set misses [regexp -all {VIOLATED} [read $report]]
+  close $report
+  puts "ECO: $misses slew and load misses $title"
 }
 eco_report before
 
