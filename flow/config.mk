@@ -55,8 +55,9 @@ export PRE_IO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/reset_trees.tcl
 export RESET_TREE_MIN_LOADS = 200
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/place_repair.tcl
-# Longest unbuffered wire in placement repair (um); 0 for no limit
-export MAX_WIRE_UM = 1400
+# Longest unbuffered wire in placement repair (um); 0 for no limit. A limit of 1,400 um
+# (run 15) routed 0.4 ns worse after the ECO than none (run 15a).
+export MAX_WIRE_UM = 0
 export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
