@@ -168,7 +168,8 @@ def tie_pin(statements, instances, name, pin, bit, value):
             sys.exit(f"{name}/{pin} has {len(parts)} bits")
         old = parts[len(parts) - 1 - bit]
         parts[len(parts) - 1 - bit] = f"1'b{value}"
-        replaced = "{" + ",\n    ".join(parts) + "}"
+        # An escaped name ends at white space, which strip() took off
+        replaced = "{" + ",\n    ".join(part + " " if part.startswith("\\") else part for part in parts) + "}"
     statements[index] = statement[:match.start(1)] + replaced + statement[match.end(1):]
     label = pin if bit is None else f"{pin}[{bit}]"
     print(f"variant: {name}/{label} tied to {value}, was {old}")
