@@ -66,12 +66,18 @@ estimate_parasitics -placement
 set master_clock [[ord::get_db] findMaster sg13g2_buf_8]
 set master_delay [[ord::get_db] findMaster sg13g2_buf_4]
 set branches {}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
+# The macros first: the loop below destroys tree cells, which a list of every instance
+# would still hold
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
   }
+}
+foreach macro $macros {
   set name [$macro getName]
   set net [[$macro findITerm A_CLK] getNet]
+  set leaf $net
   if {$net ne [[$macro findITerm A_BIST_CLK] getNet]} {
     utl::error FLW 980 "Macro clocks: $name has A_CLK and A_BIST_CLK on different nets."
   }
@@ -115,6 +121,24 @@ foreach macro [$block getInsts] {
     set iterm [$macro findITerm $pin]
     $iterm disconnect
     $iterm connect $own
+  }
+  # The tree cells that drove only the macro now drive nothing: take them out, up the
+  # branch (run 16 kept 23 such leaf inverters, each a driver without a load)
+  while {$leaf ne $top} {
+    set leaf_loads 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr leaf_loads
+      }
+    }
+    set driver [net_driver_inst $leaf]
+    if {$leaf_loads > 0 || $driver eq "NULL" || ![is_clock_repeater $driver]} {
+      break
+    }
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+    set leaf $above
   }
   dict set branches $name [list $macro $top $loads $gx $gy $label $before]
 }
