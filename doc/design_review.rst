@@ -301,3 +301,30 @@ same way. Its findings are the rows T1 to T8.
        pitch, so both nets have full-height straps at both ends; the feed
        points take the nearest strap of their net.
      - the sign-off's drop check (run 10)
+   * - T15
+     - The reset and scan-enable trees were drawn before global placement,
+       from where their loads stood then. Placement moved the loads, and the
+       core reset's last leaf net reached 535 fF with a 6 ns slew: recovery
+       -2.90 ns into the macros' strips, and scan_en 1.86 ns late in capture
+       (run 11).
+     - high
+     - The trees are drawn again from the legal placement, by halving the
+       loads' spread into groups of eight, each buffer at the load nearest
+       its group's centre and sized by the group's span.
+     - the sign-off's slack and electrical checks (run 16,
+       ``runs/11_trees_macro_clocks_routed_eco.rst``)
+   * - T16
+     - Each SRAM asks 0.36 to 0.41 ns of hold at its data, mask and address
+       pins at the fast corner, against about 0.15 ns of clock-to-output of
+       the strip flops that drive them. With the macro balanced with those
+       flops, hold repair put about 2,800 delay cells at the macros' pin
+       edges, where global routing was tightest (run 14a).
+     - medium
+     - The plan's clock latencies change: each macro is clocked by a buffer
+       of its own at its clock gate, and the rest of its gated branch
+       through a chain of buffers behind the gate, so that the registers
+       driving the macro are clocked at least 0.4 ns after it at the fast
+       corner. The read path gains the same time. Every register on a
+       macro's gated clock, and the gate, stand in the macro's strip.
+     - the flow's macro clock report and hold buffer count; the sign-off's
+       slack and clocks checks; the project's macro clock check (run 16)

@@ -124,3 +124,43 @@ checks (BIST, scan capture and rules, TAP) on its final netlist in
      - 0
      - not measured
      - `Every mode in every repair <10_every_mode.rst>`_
+   * - route-58f (run 12)
+     - 6cef945
+     - clock tree; global route stopped
+     - +0.163 (after the tree, estimates)
+     - not judged
+     - +0.100 (after the tree, estimates)
+     - 66,222
+     - not run
+     - not measured
+     - `Trees, macro clocks and the routed ECO <11_trees_macro_clocks_routed_eco.rst>`_
+   * - route-58g (run 14a)
+     - 85773a1, no macro clock change
+     - ECO (no database written)
+     - -2.191 (router's extraction)
+     - -19.2 (router's extraction)
+     - +0.036 (fast)
+     - 28,667
+     - 0
+     - not measured
+     - `Trees, macro clocks and the routed ECO <11_trees_macro_clocks_routed_eco.rst>`_
+   * - route-58h (run 15)
+     - 81fae83
+     - ECO (no database written)
+     - -0.829 (router's extraction)
+     - -19.1 (router's extraction)
+     - +0.081 (fast)
+     - 30,893
+     - 0
+     - not measured
+     - `Trees, macro clocks and the routed ECO <11_trees_macro_clocks_routed_eco.rst>`_
+   * - route-58i (run 16)
+     - b78e59a
+     - GDS, whole sign-off
+     - -0.415 (router's extraction)
+     - -28.2 (router's extraction)
+     - +0.061 (fast)
+     - 33,343
+     - 0
+     - not measured
+     - `Trees, macro clocks and the routed ECO <11_trees_macro_clocks_routed_eco.rst>`_
