@@ -62,8 +62,12 @@ netlist-bist:
 
 # One capture cycle from a loaded pattern, against the RTL loaded with the same pattern. Every
 # unit clock is enabled, the XOR lanes of both engines accumulate, one elimination row is
-# written, and the indexes that the RTL reads past a vector's end stay in range. first_seen
-# is 0 because the netlist may use that it is never set outside the idle phase.
+# written, and the indexes that the RTL reads past a vector's end stay in range. Past the
+# end the RTL reads x, which a condition takes as false, while the netlist may read any
+# entry, so one bit of each such index is held at 0: the 12-entry FIFOs' read pointers stay
+# at 0 to 3 and 8 to 11, the six-field selects at 0, 1, 4 and 5, the three-field selects at
+# 0 and 2. first_seen is 0 because the netlist may use that it is never set outside the
+# idle phase.
 CAPTURE_DIR = $(NETLIST_SIMS)/capture
 CAPTURE_SEED ?= 1
 CAPTURE_RTL_FILES ?= $(RTL_FILES)
@@ -74,7 +78,12 @@ CAPTURE_SETTINGS = --set '*clk_en=1' \
   --set 'u_fec_core.u_elim_array.rows[3].u_row.write_en=1' \
   --set 'u_fec_core.u_elim_array.column[6]=0' --set 'u_fec_core.u_elim_array.column[5]=0' \
   --set 'u_fec_core.u_payload_engine.record_column[5]=0' --set 'u_fec_core.u_peel_engine.peel.return_field[7]=0' \
-  --set 'u_fec_core.first_seen=0'
+  --set 'u_fec_core.first_seen=0' \
+  --set 'u_fec_core.u_payload_engine.u_lookup_fifo.read_pointer[2]=0' \
+  --set 'u_fec_core.u_payload_engine.u_gather_fifo.read_pointer[2]=0' \
+  --set 'u_fec_core.u_payload_engine.lst_tag_field[3][1]=0' --set 'u_fec_core.u_payload_engine.log_field[0]=0' \
+  --set 'u_fec_core.u_payload_engine.rip_tag_field[3][0]=0' --set 'u_fec_core.u_peel_engine.builder.stream.field[1]=0' \
+  --set 'u_fec_core.u_peel_engine.peel.word_tag[*][22]=0' --set 'u_fec_core.u_peel_engine.peel.emit_field_next[1]=0'
 
 # Pattern and RTL reference in folder $(1)
 define capture_reference
