@@ -107,12 +107,6 @@ foreach macro $macros {
   set buffer [odb::dbInst_create $block $master_clock macro_clock_$label]
   set own [odb::dbNet_create $block clknet_macro_$label]
   $own setSigType CLOCK
-  set loads {}
-  foreach iterm [$top getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
   [$buffer findITerm A] connect $top
   [$buffer findITerm X] connect $own
   $buffer setLocation $gx $gy
@@ -139,6 +133,14 @@ foreach macro $macros {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $leaf
     set leaf $above
+  }
+
+  # The rest of the branch, which the delay stages will drive
+  set loads {}
+  foreach iterm [$top getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
   }
   dict set branches $name [list $macro $top $loads $gx $gy $label $before]
 }
