@@ -4,11 +4,19 @@
 set ::clock_tree_built 1
 source $::env(DESIGN_HOME)/flow/modes.tcl
 
+# Extract with the sign-off's slow wire capacitance, which binds setup and the limits.
+# The sign-off reads the same rules with capacitance 12% higher at the slow corner and 12%
+# lower at the fast one; hold, at the fast corner, keeps the ECO's hold margin.
+set eco_rules $::env(RESULTS_DIR)/eco_slow_wires.rules
+exec python3 $::env(DESIGN_HOME)/flow/scale_rules.py $::env(RCX_RULES) $eco_rules \
+  --resistance 1.0 --capacitance $::env(SLOW_WIRE_CAPACITANCE)
+set ::env(RCX_RULES) $eco_rules
+
 # Report slack and limits on the extracted wires. The extraction reaches the timer only
 # with -for_timing; without it the timer and the repairs fell back to placement estimates,
 # which missed the detours of long routes and left 1,579 slew misses for sign-off.
 proc eco_report {title} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -exact -for_timing
   puts "ECO: $title"
   report_scene_slacks $title
   report_tns -digits 1
@@ -51,14 +59,16 @@ puts "ECO: $kept registers and clock cells kept as routed"
 # global-route estimates, which missed the detours that the router then drew: -1.58 ns
 # after the ECO by its own extraction, -3.46 ns at sign-off. Setup moves no cells: a pass
 # that did moved thousands in the crowded channels, whose nets then left shorts when they
-# were routed again. The margins stand for what sign-off's slow and fast wire corners add
-# to the typical extraction that the router's timer reads.
+# were routed again. The extraction already has the slow corner's capacitance; the setup
+# margin covers what routing the last round's changes costs, and the hold margin the fast
+# corner's lighter wires.
 remove_fillers
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 repair_routed_timing -rounds $::env(ECO_ROUNDS) \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -extract_args [list -ext_model_file $::env(RCX_RULES) -exact] \
   -repair_args {-skip_pin_swap -skip_gate_cloning -skip_cell_moves} \
+  -design_args [list -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)] \
   -route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt]
 
 # Mend what the router left

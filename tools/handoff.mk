@@ -19,7 +19,7 @@ HANDOFF_SCRIPTS = scripts/handoff
 HANDOFF_CORNERS = slow fast
 HANDOFF_LAYOUT = $(LAYOUT_TOOL) -threads $(HANDOFF_THREADS) -exit
 HANDOFF_ENV = ODB_FILE=$(HANDOFF_ODB) DESIGN_NAME=$(DESIGN) \
-  RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+  RC_FILE=$(CURDIR)/flow/set_rc.tcl \
   RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 HANDOFF_LIBS_slow = $(SLOW_LIBS)
 HANDOFF_LIBS_fast = $(FAST_LIBS)

@@ -75,7 +75,7 @@ $(POWER_DIR)/%/activity.saif: $(POWER_DIR)/runs/workload.log $(POWER_DIR)/runs/b
 	[ $$status -eq 0 ] && mv $@.part $@
 
 # Power of one window on the layout
-POWER_ENV = LIB_FILES="$(POWER_LIBS)" ODB_FILE=$(POWER_DIR)/layout.odb RC_FILE=$(POWER_PLATFORM)/setRC.tcl \
+POWER_ENV = LIB_FILES="$(POWER_LIBS)" ODB_FILE=$(POWER_DIR)/layout.odb RC_FILE=$(CURDIR)/flow/set_rc.tcl \
   RCX_RULES=$(POWER_PLATFORM)/IHP_rcx_patterns.rules DESIGN_TOP=$(DESIGN)
 
 $(POWER_DIR)/%/power.json: $(POWER_DIR)/%/activity.saif $(wildcard constraints/*.sdc) $(POWER_DIR)/pins.tsv \

@@ -9,7 +9,7 @@ ROUTED_PENDING = signoff/pending
 FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(MACRO_NAMES),$(IHP_REFS)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 ROUTED_ENV = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SPEF_FILE=$(ROUTED_SPEF) \
-  RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+  RC_FILE=$(CURDIR)/flow/set_rc.tcl \
   RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # Time one mode: database, mode, constraints, log

@@ -44,12 +44,15 @@ endef
 SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(MACRO_NAMES),$(IHP_REFS)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 MODES = func shift capture mbist tap
+SLOW_WIRE_CAPACITANCE = $(shell sed -n "s/^export SLOW_WIRE_CAPACITANCE = //p" flow/config.mk)
 
 define placed_timing
 	mkdir -p $(BUILD)/timing
 	for mode in $(MODES); do \
 	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc ODB_FILE=$(1) SLOW_LIBS="$(SLOW_LIBS)" \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/placed_timing.tcl \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
+	  ESTIMATE_TCL=tools/estimates.tcl SLOW_WIRE_CAPACITANCE=$(SLOW_WIRE_CAPACITANCE) \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/placed_timing.tcl \
 	    > $(BUILD)/timing/$$mode.rpt 2>&1 || exit 1; \
 	  echo "$$mode: `grep -m1 '^worst slack max' $(BUILD)/timing/$$mode.rpt`"; \
 	done
@@ -150,7 +153,7 @@ endef
 # one macro's clock and must fail
 LAYOUT_CHECKS = build/layout_checks
 SRAM_CLOCK_ENV = SLOW_LIBS="$(SLOW_LIBS)" SDC_FILE=constraints/func.sdc \
-  RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  RC_FILE=$(CURDIR)/flow/set_rc.tcl RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 define sram_clock_check
 	mkdir -p $(LAYOUT_CHECKS)
