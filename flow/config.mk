@@ -54,6 +54,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/reset_trees.tcl
 export RESET_TREE_MIN_LOADS = 200
+# Release the strips' fences before legalization, so that no cell is evicted across a
+# macro row
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/release_strips.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/place_repair.tcl
 # Longest unbuffered wire in placement repair (um); 0 for no limit. A limit of 1,400 um
 # (run 15) routed 0.4 ns worse after the ECO than none (run 15a).
@@ -61,6 +64,13 @@ export MAX_WIRE_UM = 0
 export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Wire and via resistance: the platform's, with via cuts at the kit's LEF values
+export LAYER_PARASITICS_FILE = $(DESIGN_HOME)/flow/set_rc.tcl
+# Estimates forecast from the extraction rules with the sign-off's slow-corner wire
+# capacitance, 12% over the rules; the ECO extracts with the same factor
+export ESTIMATE_TCL = $(DESIGN_HOME)/tools/estimates.tcl
+export SLOW_WIRE_CAPACITANCE = 1.12
 
 # Routing layers: Metal1 carries the cell pins and rails, the router uses Metal2 to Metal5
 export FASTROUTE_TCL = $(DESIGN_HOME)/flow/fastroute.tcl
@@ -91,12 +101,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ECO on the routed database in place of the density fill, which this kit does not use
 export POST_DENSITY_FILL_TCL = $(DESIGN_HOME)/tools/eco.tcl
-# Rounds of routed repair; margins over the typical extraction for the sign-off's slow
-# and fast wire corners; the share of area that 1% of the period is worth there
-export ECO_ROUNDS = 3
+# Rounds of routed repair; margins over the extraction at the slow corner's capacitance,
+# for the rerouted changes (setup) and the fast corner's lighter wires (hold); the share
+# of area that 1% of the period is worth there
+export ECO_ROUNDS = 6
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN = 0.15
 export ECO_AREA_PER_PERIOD = 20
+# Share of each slew and load limit kept in hand (percent)
+export ECO_LIMIT_MARGIN = 12
 
 # Fill with filler cells alone, since decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,5 +1,8 @@
 # Timing repair after legalization
 
+# Take the via cuts at the kit's resistance again, since this stage read the platform's
+source $::env(LAYER_PARASITICS_FILE)
+
 # Build the reset and scan-enable trees again from the legal placement. The trees drawn
 # before global placement grouped their loads by where they stood then; placement moved
 # them, and run 11's reset tree had leaf nets of 0.5 pF with a 6 ns slew (recovery

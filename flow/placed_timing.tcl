@@ -5,7 +5,7 @@ foreach lib $::env(SLOW_LIBS) {
 }
 read_db $::env(ODB_FILE)
 read_sdc $::env(MODE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 
 # Time on placement estimates, with the constraints' on-chip variation and ideal clocks
 estimate_parasitics -placement
