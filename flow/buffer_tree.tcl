@@ -108,9 +108,19 @@ proc build_placed_tree {net loads prefix} {
     lassign [[$iterm getInst] getLocation] x y
     lappend points [list $iterm $x $y]
   }
+
+  # The net keeps its other loads (scan_en also drives the clock gates and the macro
+  # enables), so its top level takes what the fanout limit of eight leaves
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr others
+    }
+  }
+  set top_limit [expr {max(2, 8 - $others)}]
   set level 0
   set tree {}
-  while {[llength $points] > 8} {
+  while {[llength $points] > $top_limit} {
     set next {}
     set index 0
     foreach group [bisect_groups $points] {

@@ -24,10 +24,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(MACROS),$(SRAM_HOME)/lib/$(macro)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_HOME)/lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_HOME)/gds/$(macro).gds)
 
-# Floorplan: 58% of the area beside the macros, 1.3:1, a die of 6.95 mm2. Three
-# floorplans at the specified 62% overflowed in global routing (runs 09 and 10).
+# Floorplan: the specified 62% of the area beside the macros, 1.3:1, a die of 6.69 mm2.
+# Three floorplans at 62% had overflowed in global routing before the strips' fences
+# were released (runs 09 and 10); run 24 routed it without a violation.
 export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/floorplan.tcl
-export FLOORPLAN_UTILIZATION = 58
+export FLOORPLAN_UTILIZATION = 62
 export FLOORPLAN_ASPECT_RATIO = 1.3
 export FLOORPLAN_MARGIN = 10
 export MAKE_TRACKS = $(DESIGN_HOME)/flow/tracks.tcl
