@@ -54,8 +54,8 @@ extra_rules = false
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
-sources.VDD = [["TopMetal1", 781.57, 584.955], ["TopMetal1", 2268.55, 584.955], ["TopMetal1", 1525.06, 1158.57], ["TopMetal1", 781.57, 1732.185], ["TopMetal1", 2268.55, 1732.185]]
-sources.VSS = [["TopMetal1", 740.265, 604.955], ["TopMetal1", 2227.245, 604.955], ["TopMetal1", 1483.755, 1178.57], ["TopMetal1", 740.265, 1752.185], ["TopMetal1", 2227.245, 1752.185]]
+sources.VDD = [["TopMetal1", 765.91, 572.67], ["TopMetal1", 2221.57, 572.67], ["TopMetal1", 1493.74, 1134], ["TopMetal1", 765.91, 1695.33], ["TopMetal1", 2221.57, 1695.33]]
+sources.VSS = [["TopMetal1", 725.475, 592.67], ["TopMetal1", 2181.135, 592.67], ["TopMetal1", 1453.305, 1154], ["TopMetal1", 725.475, 1715.33], ["TopMetal1", 2181.135, 1715.33]]
 
 [[extra_bench]]
 top = "elmali_fec_extra_tb"
