@@ -328,3 +328,26 @@ same way. Its findings are the rows T1 to T8.
        macro's gated clock, and the gate, stand in the macro's strip.
      - the flow's macro clock report and hold buffer count; the sign-off's
        slack and clocks checks; the project's macro clock check (run 16)
+   * - T17
+     - The flow timed wires with via cuts of 2 ohms, where the kit's LEF and
+       the sign-off take 20, and before routing by fitted wire values that
+       read the routed paths 1.9 ns better than the sign-off. The routed
+       ECO then met its own reading and missed the sign-off's by 1.4 ns
+       (run 16).
+     - high
+     - Every stage takes the LEF's cut resistance. Placement and tree repair
+       time wires as the extraction rules forecast them at the slow corner's
+       capacitance, and the ECO extracts every net exactly at that
+       capacitance.
+     - the sign-off's slack and electrical checks (run 23,
+       ``runs/12_extraction_and_strip_fences.rst``)
+   * - T18
+     - The capture strips were fenced, and legalization evicted every other
+       cell from them, in some cases past the next macro row. Tree leaves,
+       last gates and repair buffers of the strip registers then drove
+       nets of up to 0.86 pF (run 17).
+     - high
+     - The strips hold their registers through global placement only. Their
+       fences are released before legalization, which then moves each cell
+       locally.
+     - the sign-off's electrical, slack and clocks checks (runs 20 and 23)

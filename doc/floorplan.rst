@@ -95,6 +95,14 @@ to the synthesized cell area. The channels are 122 um high. Macros keep a
 halo of 4 um, and the gaps between macros in a row are kept free of cells
 for the buses that cross the rows.
 
+Each macro's write, address, mask and read registers, the registers on its
+gated clock and its clock gate stand in a strip ten rows deep in front of its
+pins, and the symbol port registers in 40 um strips at the west and east
+edges. The strips are fenced during global placement only. Their fences are
+released before legalization, since a fenced strip evicted every other cell,
+in some cases past the next macro row (runs 17 and 20,
+``runs/12_extraction_and_strip_fences.rst``).
+
 The gaps are 120 um wide. With 40 um gaps the wires between the channels and
 the centre band found too few vertical tracks near the middle of the rows,
 since Metal2 and Metal4 cross a row only beside its macros: they ran round

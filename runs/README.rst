@@ -156,7 +156,7 @@ checks (BIST, scan capture and rules, TAP) on its final netlist in
      - `Trees, macro clocks and the routed ECO <11_trees_macro_clocks_routed_eco.rst>`_
    * - route-58i (run 16)
      - b78e59a
-     - GDS, whole sign-off
+     - GDS; the whole sign-off was stopped with its machine
      - -0.415 (router's extraction)
      - -28.2 (router's extraction)
      - +0.061 (fast)
@@ -164,3 +164,73 @@ checks (BIST, scan capture and rules, TAP) on its final netlist in
      - 0
      - not measured
      - `Trees, macro clocks and the routed ECO <11_trees_macro_clocks_routed_eco.rst>`_
+   * - route-58j (run 17)
+     - 92e9b9e
+     - GDS, sign-off slack, electrical, clocks
+     - -1.647 (sign-off)
+     - -23.9 (sign-off)
+     - +0.147 (fast)
+     - 37,597
+     - 0
+     - not measured
+     - `Via resistance, strip fences and forecast estimates <12_extraction_and_strip_fences.rst>`_
+   * - route-58k (run 18)
+     - b10d1d7 without its changes, with the router's sign-off aim
+     - placement, stopped
+     - -18.6 (aim)
+     - -19,039 (aim)
+     - 
+     - 
+     - 
+     - not measured
+     - `Via resistance, strip fences and forecast estimates <12_extraction_and_strip_fences.rst>`_
+   * - route-58l (run 19)
+     - as b10d1d7 with change 1 and the ECO limit margin
+     - GDS, sign-off slack, electrical
+     - -0.824 (sign-off)
+     - -12.9 (sign-off)
+     - +0.093 (fast)
+     - not read
+     - 0
+     - not measured
+     - `Via resistance, strip fences and forecast estimates <12_extraction_and_strip_fences.rst>`_
+   * - route-58m (run 20)
+     - as run 19 with change 2
+     - GDS, sign-off slack, electrical
+     - -1.554 (sign-off)
+     - -17.4 (sign-off)
+     - +0.198 (fast)
+     - 29,789
+     - 0
+     - not measured
+     - `Via resistance, strip fences and forecast estimates <12_extraction_and_strip_fences.rst>`_
+   * - route-58n (run 21)
+     - as run 20, ECO at slow capacitance
+     - GDS
+     - -1.599 (router, slow capacitance)
+     - -331.8 (router)
+     - +0.198 (fast)
+     - 29,789
+     - 0
+     - not measured
+     - `Via resistance, strip fences and forecast estimates <12_extraction_and_strip_fences.rst>`_
+   * - route-58o (run 22)
+     - as run 21, exact extraction, six rounds
+     - GDS
+     - -1.582 (router, slow capacitance)
+     - -251.0 (router)
+     - +0.201 (fast)
+     - 29,789
+     - 0
+     - not measured
+     - `Via resistance, strip fences and forecast estimates <12_extraction_and_strip_fences.rst>`_
+   * - route-58p (run 23)
+     - b10d1d7 (working tree, comments aside)
+     - GDS, sign-off slack, electrical, clocks
+     - +0.336 (router, slow capacitance); sign-off passes
+     - 0.0
+     - +0.150 (fast)
+     - 25,286
+     - 0
+     - not measured
+     - `Via resistance, strip fences and forecast estimates <12_extraction_and_strip_fences.rst>`_
