@@ -191,3 +191,97 @@ dict for {name branch} $branches {
     $name [arrival_of $name/A_CLK] $before [expr {$registers eq "" ? "-" : [format %.3f $registers]}] \
     [expr {[dict exists $delays $name] ? [dict get $delays $name] : 0}]]
 }
+
+# Advance each gate by its chain. Behind the chain the macro's registers come after the
+# rest of the core_clk registers too: in capture, where nearly every register is a port
+# register, run 23's strip registers came up to 0.87 ns after the mean at the slow corner,
+# against 0.6 ns. Each gate therefore takes its clock from higher up the tree, about the
+# chain's delay earlier at the slow corner, through an even number of inverters, so that
+# its registers come back to the mean and the macro stays ahead of them.
+proc slow_arrival {pin_name} {
+  sta::with_output_to_variable text {
+    report_arrival -scene slow -digits 4 [get_pins $pin_name]
+  }
+  if {![regexp {\(core_clk \^\) r ([0-9.eE+-]+):([0-9.eE+-]+)} $text match early late]} {
+    return ""
+  }
+  return $late
+}
+estimate_parasitics -placement
+set advanced 0
+dict for {name branch} $branches {
+  lassign $branch macro top loads gx gy label before
+  if {![dict exists $delays $name] || [dict get $delays $name] == 0} {
+    continue
+  }
+  set gate [net_driver_inst $top]
+  set chain_end [slow_arrival macro_delay_${label}_0/X]
+  set gate_out [slow_arrival [$gate getName]/GCLK]
+  set gate_clock [slow_arrival [$gate getName]/CLK]
+  if {$chain_end eq "" || $gate_out eq "" || $gate_clock eq ""} {
+    utl::warn FLW 987 "Macro clocks: no slow arrival along the chain of $name; its gate stays."
+    continue
+  }
+  set target [expr {$gate_clock - ($chain_end - $gate_out)}]
+
+  # Up the tree to the earliest net of the same polarity that is not before the target
+  set clock_iterm [$gate findITerm CLK]
+  set leaf [$clock_iterm getNet]
+  set current $leaf
+  set parity 0
+  set best NULL
+  set best_arrival $gate_clock
+  while {1} {
+    set driver [net_driver_inst $current]
+    if {$driver eq "NULL" || ![is_clock_repeater $driver]} {
+      break
+    }
+    if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      set parity [expr {1 - $parity}]
+    }
+    set above [[$driver findITerm A] getNet]
+    if {$parity == 0} {
+      set arrival [slow_arrival [$driver getName]/A]
+      if {$arrival eq "" || $arrival < $target} {
+        break
+      }
+      set best $above
+      set best_arrival $arrival
+    }
+    set current $above
+  }
+  if {$best eq "NULL"} {
+    continue
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  incr advanced
+  utl::info FLW 988 [format "Macro clocks: %-16s gate clocked %.3f ns earlier at the slow corner (chain %.3f ns)." \
+    $name [expr {$gate_clock - $best_arrival}] [expr {$chain_end - $gate_out}]]
+
+  # Take out the repeaters that now drive nothing
+  while {$leaf ne $best} {
+    set leaf_loads 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr leaf_loads
+      }
+    }
+    set driver [net_driver_inst $leaf]
+    if {$leaf_loads > 0 || $driver eq "NULL" || ![is_clock_repeater $driver]} {
+      break
+    }
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+    set leaf $above
+  }
+}
+utl::info FLW 989 "Macro clocks: $advanced gates clocked earlier by their chains."
+estimate_parasitics -placement
+dict for {name branch} $branches {
+  lassign $branch macro top loads gx gy label before
+  set registers [driver_clock $macro]
+  utl::info FLW 990 [format "Macro clocks: %-16s clock %.3f ns at the fast corner, its registers from %s ns." \
+    $name [arrival_of $name/A_CLK] [expr {$registers eq "" ? "-" : [format %.3f $registers]}]]
+}
