@@ -71,6 +71,64 @@ repair_routed_timing -rounds $::env(ECO_ROUNDS) \
   -design_args [list -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)] \
   -route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt]
 
+# Take out the cells that a round left driving nothing, and route their input nets
+# again. Run 25 kept one such buffer (max_cap46808), a cell without a function whose
+# output net has no parasitics for the hand-off.
+set block [ord::get_db_block]
+set dangling {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set outputs 0
+  set driven 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+      incr driven
+    }
+  }
+  if {$outputs > 0 && $driven == 0} {
+    lappend dangling $inst
+  }
+}
+if {[llength $dangling]} {
+  global_route -start_incremental
+  set inputs {}
+  foreach inst $dangling {
+    puts "ECO: [$inst getName] drives nothing and is removed"
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $net
+      } else {
+        lappend inputs $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach net [lsort -unique $inputs] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_cleanup_drc.rpt -verbose 0
+}
+puts "ECO: [llength $dangling] cells without a load removed"
+
 # Mend what the router left
 set left [finish_route]
 puts "ECO: $left router markers left"
