@@ -5,19 +5,19 @@ The block is a rectangle of 1.3:1, wide along the west-to-east data flow.
 Symbols enter on the west side, source symbols leave on the east side, the
 register port is on the north side and the TAP and scan ports are on the
 south side. The outline follows from the synthesized cell area: the core is
-the macro area plus the cell area over 58% of the area beside the macros,
-both sides rounded down to the site and row grid. The specified starting
-utilization of 62% would give a die of 6.69 mm2, inside the specification's
-outline of 6.7 mm2, but three floorplans at 62% overflowed in global routing
-(``runs/09_outline_62.rst``). At 58% the die is 6.98 mm2, inside the die plan
-of 7 mm2 and over the outline.
+the macro area plus the cell area over 62% of the area beside the macros,
+both sides rounded down to the site and row grid. This is the specification's
+starting utilization, and the die of 6.69 mm2 lies inside its outline of
+6.7 mm2. Three floorplans at 62% had overflowed in global routing while the
+capture strips were fenced (``runs/09_outline_62.rst``), and the block was
+built at 58% (6.98 mm2) until the fences were released; at 62% it then
+routed without a violation (run 24, ``runs/12_extraction_and_strip_fences.rst``).
 
 Outline
 -------
 
-The figures below come from the floorplan stage of run 11 (``make
-floorplan``, report ``floorplan_outline.txt``), with the netlist synthesized
-from the RTL with the review T4 fix.
+The figures below come from the floorplan stage of run 24 (``make
+floorplan``, report ``floorplan_outline.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +29,13 @@ from the RTL with the review T4 fix.
    * - macro area
      - 2.547 mm2
    * - core
-     - 2,988.96 um x 2,298.24 um, 6.869 mm2
+     - 2,927.52 um x 2,249.10 um, 6.584 mm2
    * - die
-     - 3,008.96 um x 2,318.24 um, 6.976 mm2, within the 7 mm2 plan
+     - 2,947.52 um x 2,269.10 um, 6.688 mm2, within the 6.7 mm2 outline
    * - aspect ratio
      - 1.30
    * - utilization beside the macros
-     - 58.05%
+     - 62.14%
 
 Regions
 -------
@@ -159,7 +159,7 @@ Over each macro, Metal5 strap pairs cross its VDD! band (the lowest 38.8 um)
 and its VDDARRAY! band and reach its Metal4 supply pins; elsewhere Metal5 is
 left to signals. The chip's TopMetal2 straps run west to east in VDD and VSS
 pairs at a quarter, half and three quarters of the core height, VSS 20 um
-north of VDD. Each rail is fed at five points on the nearest TopMetal1 strap of its net (grid step's report of run 11):
+north of VDD. Each rail is fed at five points on the nearest TopMetal1 strap of its net (grid step's report of run 24):
 
 .. list-table::
    :header-rows: 1
@@ -167,11 +167,11 @@ north of VDD. Each rail is fed at five points on the nearest TopMetal1 strap of 
    * - rail
      - feed points (x, y in um)
    * - VDD
-     - (781.6, 585.0), (2,268.6, 585.0), (1,525.1, 1,158.6), (781.6, 1,732.2),
-       (2,268.6, 1,732.2)
+     - (765.9, 572.7), (2,221.6, 572.7), (1,493.7, 1,134.0), (765.9, 1,695.3),
+       (2,221.6, 1,695.3)
    * - VSS
-     - (740.3, 605.0), (2,227.2, 605.0), (1,483.8, 1,178.6), (740.3, 1,752.2),
-       (2,227.2, 1,752.2)
+     - (725.5, 592.7), (2,181.1, 592.7), (1,453.3, 1,154.0), (725.5, 1,715.3),
+       (2,181.1, 1,715.3)
 
 These ten points are the power sources of the sign-off configuration.
 

@@ -14,13 +14,12 @@ algorithm and the memory map.
 Outline and pins
 ----------------
 
-The die is 3,008.96 um wide and 2,318.24 um tall (6.976 mm2), with a margin
+The die is 2,947.52 um wide and 2,269.10 um tall (6.688 mm2), with a margin
 of 10 um around the core. The core is sized so that the synthesized cells
-fill 58% of the area beside the macros, at an aspect ratio of 1.3. The
-specification's outline of 6.7 mm2 (62%) is not met, because no floorplan
-at 62% has routed (see the README). These
-figures come from the floorplan step (report ``floorplan_outline.txt``), and
-the README names the run that produced them.
+fill 62% of the area beside the macros, at an aspect ratio of 1.3, inside the
+specification's outline of 6.7 mm2. These figures come from the floorplan
+step (report ``floorplan_outline.txt``), and the README names the run that
+produced them.
 
 The block routes its signals on Metal1 to Metal5 and carries its supply
 straps on TopMetal1, which leaves TopMetal2 to the chip. The pins are
@@ -60,7 +59,7 @@ Each rail has five, at a quarter and three quarters of the width on the
 outer pairs and at the middle of the centre pair, each on the nearest
 TopMetal1 strap of its net.
 
-The feed points come from the grid step's report of run 11. Coordinates are
+The feed points come from the grid step's report of run 24. Coordinates are
 measured from the lower left corner of the die.
 
 .. list-table::
@@ -72,44 +71,44 @@ measured from the lower left corner of the die.
      - y (um)
    * - VDD
      - quarter height, west
-     - 781.57
-     - 584.955
+     - 765.91
+     - 572.67
    * - VDD
      - quarter height, east
-     - 2268.55
-     - 584.955
+     - 2221.57
+     - 572.67
    * - VDD
      - half height, middle
-     - 1525.06
-     - 1158.57
+     - 1493.74
+     - 1134.0
    * - VDD
      - three quarters height, west
-     - 781.57
-     - 1732.185
+     - 765.91
+     - 1695.33
    * - VDD
      - three quarters height, east
-     - 2268.55
-     - 1732.185
+     - 2221.57
+     - 1695.33
    * - VSS
      - quarter height, west
-     - 740.265
-     - 604.955
+     - 725.475
+     - 592.67
    * - VSS
      - quarter height, east
-     - 2227.245
-     - 604.955
+     - 2181.135
+     - 592.67
    * - VSS
      - half height, middle
-     - 1483.755
-     - 1178.57
+     - 1453.305
+     - 1154.0
    * - VSS
      - three quarters height, west
-     - 740.265
-     - 1752.185
+     - 725.475
+     - 1715.33
    * - VSS
      - three quarters height, east
-     - 2227.245
-     - 1752.185
+     - 2181.135
+     - 1715.33
 
 The block's static IR drop is analysed with these ten points as its supply
 sources, so connect all ten.
