@@ -351,3 +351,15 @@ same way. Its findings are the rows T1 to T8.
        fences are released before legalization, which then moves each cell
        locally.
      - the sign-off's electrical, slack and clocks checks (runs 20 and 23)
+   * - T19
+     - The chains that clock each macro's strip registers after the macro
+       (T16) also put those registers after the rest of core_clk's
+       registers. In capture nearly every register is a port register, and
+       the strip registers came up to 0.87 ns after the mean at the slow
+       corner, against 0.6 ns (run 23; 0.609 ns on run 25).
+     - medium
+     - The plan's clock latencies change again: each macro's clock gate
+       takes its clock from higher up the tree, by about its chain's delay,
+       so that the strip registers return to the mean and the macro stays
+       ahead of them.
+     - the sign-off's clocks and slack checks (runs 26 and 27)

@@ -293,7 +293,7 @@ Scan test
 
 Every flop except the TAP's is on one of 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``. The chains are balanced to within 1% of each other, about
-1,884 flops each in run 07. A lockup latch sits wherever a chain passes from
+1,884 or 1,885 flops each in runs 25 and 27. A lockup latch sits wherever a chain passes from
 ``core_clk`` to ``reg_clk``. The scan definition in the hand-off lists each
 chain's cells in shift order.
 

@@ -60,6 +60,14 @@ Changes
    rules at the slow corner's capacitance.
 5. The macro clock script collects a branch's loads after taking out the
    repeaters that drove only the macro (run 20 stopped on a destroyed pin).
+6. The rebuilt trees leave room at their top for the other loads of the net
+   above them. The scan-enable port also drives the clock gates and the
+   macro enables, and the floorplan check found a fanout of nine there on
+   run 23's placement.
+7. Each macro's clock gate takes its clock from higher up the tree, by about
+   the delay of its chain at the slow corner, so that the strip registers
+   behind the chain come back to the mean arrival and the macro stays ahead
+   of them (``flow/macro_clocks.tcl``).
 
 Runs
 ----
@@ -128,8 +136,29 @@ Runs
      - +0.550 / +0.537 (forecast)
      - 25,286
      - +0.336 / +0.336, +0.150 (slow capacitance)
-     - see below
-     - see below
+     - pass / pass
+     - 0 / 0
+   * - 24
+     - as 23 at the specified 62% outline
+     - +0.333 / +0.288 (forecast)
+     - 37,136
+     - +0.311 / +0.311, +0.150 (slow capacitance)
+     - pass / pass
+     - 0 / 0
+   * - 25
+     - 1 to 6 at 62%, from a clean checkout of c109a17 (``make signoff``)
+     - +0.358 / +0.358 (forecast)
+     - 38,768
+     - +0.303 / +0.303, +0.150 (slow capacitance)
+     - pass / pass (whole sign-off, ``runs/13_release_runs.rst``)
+     - 0 / 0
+   * - 26
+     - as 25 with change 7 and the ECO's removal of cells without a load
+     - see the text
+     - not read
+     - +0.301 / +0.301, +0.005 (slow capacitance)
+     - pass / pass, clocks pass
+     - 0 / 0
 
 Run 18 set the router's own sign-off aim, which adds a crosstalk model and a
 15% factor on late data for designs with clock gates. It read -63.8 ns
@@ -139,3 +168,43 @@ stopped and the aim left out.
 
 Router figures from run 21 on are on the extraction at the slow corner's
 capacitance; those of runs 16 to 20 on the rules' own capacitance.
+
+With changes 1 to 5 the sign-off's slack and electrical checks pass on run
+23, in every mode at both corners, and its clocks check fails one item:
+port skew at core_clk in capture at the slow corner, 0.869 ns against
+0.6 ns, with 472 of 29,902 port registers over, the worst
+``u_lst0.din_q[47]`` at 3.283 ns against a mean of 2.414 ns. These are the
+strip registers behind the chains that clock them after their macros
+(review T16). Clock slew, which failed on run 17 at evicted registers, passes.
+
+The outline
+-----------
+
+Runs 09 and 10 placed the netlist at the specified 62% three times, and
+global routing overflowed each time, the best by 49,592 tracks, so the block
+stayed at 58%. With the strips' fences released, run 24 placed the same
+netlist at 62% (die 2,947.52 um x 2,269.10 um, 6.688 mm2). Global routing
+still reports 37,136 tracks over the derated capacity (0.3 on every layer,
+``flow/fastroute.tcl``), but detailed routing ended with no violation, and
+the sign-off's slack and electrical checks pass. The outline is therefore
+62% from run 24 on, and the feed points of the sign-off configuration are
+those of the 62% grid.
+
+The global-route overflow is not zero. Detailed routing has finished clean
+on every run since run 07 despite it, and the ECO now extracts the routed
+wires instead of reading global-route estimates, so the overflow no longer
+misleads the repair; it stays listed as an open item of the plan.
+
+The clock lead
+--------------
+
+Run 25, the first whole sign-off at 62%, left one item open: port skew at
+core_clk in capture at the slow corner, 0.609 ns against 0.6 ns, 27 strip
+registers over. Change 7 moves each clock gate's input up the core_clk tree,
+through an even number of inverters, to the earliest net that is not before
+the gate's arrival less its chain's delay: the 23 gates came 0.31 to 0.66 ns
+earlier at the slow corner, against chains of 0.56 to 0.70 ns. The ECO then
+ended with hold at +0.005 ns by its own reading, short of its 0.15 ns
+margin, since more hold padding would have cost setup at some ends. The
+sign-off's subset on run 26 passed slack (hold included), electrical and
+clocks. Run 27 repeats run 26 from a clean checkout (``runs/13_release_runs.rst``).

@@ -234,3 +234,43 @@ checks (BIST, scan capture and rules, TAP) on its final netlist in
      - 0
      - not measured
      - `Via resistance, strip fences and forecast estimates <12_extraction_and_strip_fences.rst>`_
+   * - route-62a (run 24)
+     - as bf902b9, without its tree change
+     - GDS, sign-off slack, electrical
+     - +0.311 (router, slow capacitance); sign-off passes
+     - 0.0
+     - +0.150 (fast)
+     - 37,136
+     - 0
+     - not measured
+     - `Via resistance, strip fences and forecast estimates <12_extraction_and_strip_fences.rst>`_
+   * - route-62b (run 25)
+     - c109a17, clean checkout
+     - GDS, whole sign-off, project's checks
+     - +0.333 (sign-off)
+     - 0.0
+     - +0.056 (sign-off)
+     - 38,768
+     - 0
+     - 3.273 (the sign-off's cell_area_um2)
+     - `Whole sign-off from clean checkouts <13_release_runs.rst>`_
+   * - route-62c (run 26)
+     - as db4c8bd
+     - GDS, sign-off slack, electrical, clocks
+     - +0.301 (router, slow capacitance); sign-off passes
+     - 0.0
+     - +0.005 (router, fast)
+     - not read
+     - 0
+     - not measured
+     - `Via resistance, strip fences and forecast estimates <12_extraction_and_strip_fences.rst>`_
+   * - route-62d (run 27)
+     - db4c8bd, clean checkout (release 1.0)
+     - GDS, whole sign-off: SIGNOFF PASS; project's checks pass
+     - +0.072 (sign-off)
+     - 0.0
+     - +0.037 (sign-off, fast)
+     - 38,537
+     - 0
+     - 3.290 (the sign-off's cell_area_um2)
+     - `Whole sign-off from clean checkouts <13_release_runs.rst>`_

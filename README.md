@@ -12,73 +12,84 @@ elimination in a flop array, and sends the K source symbols out over a second
 
 ## Status
 
-The design is **not signed off**. The figures below come from run 11 (layout
-of commit 0d2bee9) unless the table names another run; see
-[runs/10_every_mode.rst](runs/10_every_mode.rst).
+**Release 1.0 is commit db4c8bd, and it is signed off.** A whole `make
+signoff` from a clean checkout of that commit (run 27, with `--record`) gave
+`SIGNOFF PASS elmali_fec: 29 passed` (the lock comparison, the frozen and
+rebuilt lists, the levels and the record check had nothing to judge there),
+and the project's checks on its final netlist and database all passed
+([runs/13_release_runs.rst](runs/13_release_runs.rst)). Its figures are in
+`runs/signoff.csv`. The sign-off command `signoff` is the tool that this
+sign-off needs; the run table in [runs/README.rst](runs/README.rst) lists
+every run.
 
 **RTL freeze is declared at commit f187821** (134,935 cells, 30,470
 registers). Review row T4 (a first beat held through BIST) was fixed after
-freeze under the change rule; synthesis of the current RTL gives 134,959
-cells.
+freeze under the change rule; synthesis of the current RTL gives 134,936
+cells (run 27).
 
-**Closed in this round:**
+**Closed in this round** (runs 17 to 27,
+[runs/12_extraction_and_strip_fences.rst](runs/12_extraction_and_strip_fences.rst)):
 
-- The register port's crossing paths: every repair now times func, shift,
-  capture, mbist and tap at both corners at once, and the reg_clk tree is
-  delayed to the insertion delay of the core_clk registers it exchanges data
-  with, so no capture hold buffer breaks the functional 8 ns bound (run 07:
-  -5.70 ns). Crossings pass.
-- The static drop: the grid's TopMetal1 pairs now start 28 um inside each
-  edge; the sign-off reads VDD 0.53% and VSS 0.66% at the decode workload,
-  against 1.6% (run 07: VSS 2.238%).
-- Review T4, the routed-design checks in CI, the equivalence proof in CI
-  (equivalent, where a read past the end of a vector in the RTL may give any
-  value: [runs/eq_pairing.rst](runs/eq_pairing.rst)), the hand-off views
-  (`make handoff`), and the production-test checks on the final netlist
-  ([runs/production_test.rst](runs/production_test.rst), on run 07's
-  netlist).
+- Setup and hold in every mode at both corners, and every slew and load
+  limit. The flow timed via cuts at the platform's 2 ohms where the kit's LEF
+  and the sign-off take 20, the capture strips' fences evicted cells past the
+  next macro row, and placement and tree repair timed wires by fitted values
+  that read the routed paths up to 1.9 ns better than the sign-off. Every
+  stage now takes the LEF's cut resistance, the fences are released before
+  legalization, and the repairs and the ECO time wires at the slow corner's
+  capacitance (run 16 at sign-off: setup -1.80 ns, 189 slew and 34 load
+  misses).
+- Port skew in capture: each macro's clock gate now takes its clock from
+  higher up the tree by about its delay chain, so that the strip registers
+  return to the mean arrival (run 25: 0.609 ns against 0.6 ns; run 27:
+  0.504 ns).
+- The outline goal: the block is placed at the specified 62% and routes
+  without a violation, on a die of 6.688 mm2 against 6.7 mm2 (run 24).
+- Scan capture on the final netlist: the pattern had loaded indexes past the
+  end of their vectors, where the RTL reads x; one bit of each such index is
+  now held.
 
-**Open**, each in `signoff/pending` with its figure and cause:
+**Open**, none of them a sign-off item:
 
-- Slack: setup -3.46 ns in func at the slow corner (payload-engine paths),
-  recovery -2.90 ns and scan-enable setup -1.86 ns in capture into the write
-  flops in the macros' strips, hold -0.17 ns at the fast corner.
-- Electrical: 256 slew and 48 load misses, mostly long nets into the strips
-  and a reset-tree branch.
-- Clocks: port skew in shift and capture (the strips' flops hang on the
-  macros' late gated branches) and clock slew at the typical corner.
-- The outline goal of 6.7 mm2: three floorplans at the specified 62% did not
-  route ([runs/09_outline_62.rst](runs/09_outline_62.rst)), so the block
-  stays at 58%, 6.976 mm2, inside the die plan of 7 mm2.
-- Global routing still overflows the derated capacity (38,525 tracks; the
-  router leaves no violations).
-- Placed slack in mbist and tap on ideal clocks, which the repair after the
-  tree closes.
+- Global routing reports 38,537 tracks over the derated capacity (0.3 on
+  every layer) before detailed routing, which ends with no violation; the
+  ECO repairs on extracted wires, not on the global routes.
+- The hand-off models' comparison with flat timing misses its 100 ps
+  tolerance at 252 port slacks (see Hand-off views below).
+- The router's own reading after the ECO keeps +0.005 ns of hold at the fast
+  corner against its 0.15 ns margin; the sign-off reads +0.037 ns.
+- The design review rows are listed with the run that covers each in
+  [doc/design_review.rst](doc/design_review.rst).
 
-No whole sign-off has been run on run 11; the last whole run is that of run
-07 ([runs/08_signoff_of_run_07.rst](runs/08_signoff_of_run_07.rst)), whose
-figures are in `runs/signoff.csv`. `ELIM_COLS` is 40, the lowest accepted
-value, because every accepted value synthesizes above the planned 110,000
-cells ([runs/01_first_synthesis.rst](runs/01_first_synthesis.rst)); at 5%
+`ELIM_COLS` is 40, the lowest accepted value, because every accepted value
+synthesizes above the planned 110,000 cells
+([runs/01_first_synthesis.rst](runs/01_first_synthesis.rst)); at 5%
 overhead the reference model then fails 21% of K = 640 blocks with too many
 inactive columns, against 0.1% at 64 columns.
 
 ## Targets
 
+Figures come from the whole sign-off of run 27 (clean checkout of commit
+db4c8bd, [runs/13_release_runs.rst](runs/13_release_runs.rst)) unless the
+row names another run.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| decode cycles, K = 640 with 672 symbols | at most 45,000 | 38,412 | bench `+test=workload`, run 06 |
-| full BIST cycles, groups | at most 30,000, at most 4 | 21,593, 3 groups | bench `+test=bist`, run 06 |
-| BIST passes and reports a planted fault on the final netlist | required | pass from the register port and the TAP; stuck cells in PAY1, LST2 and TUP1 and stuck data, address and mask pins in LOG0, DEG2 and DEG0 each reported at its expected address ([runs/production_test.rst](runs/production_test.rst)) | `make netlist-bist`, run 07 |
-| setup and hold in every mode | clean | not met: setup -3.46 ns in func and -1.86 ns in capture at the slow corner, hold -0.17 ns at the fast corner, recovery -2.90 ns | `signoff run --only slack`, run 11 |
-| static IR drop | at most 2% at 1.25 times the heavier load (1.6% at the load in sign-off) | VDD 0.53%, VSS 0.66% at the decode load, pass; decode is the heavier load (85.37 mW against 51.75 mW for BIST, run 07) | `signoff run --only ir`, run 11; `make ir-drop`, run 07 |
-| idle cell power | at most 15% of full load | 12.98% (8.48 mW) | `make power`, run 07 |
-| chain lengths | within 1% | 1,884 to 1,885 flops, 0.05% | `make check-floorplan`, run 11 |
-| line and branch coverage | at least 90% | 99.47% of lines, 99.08% of branches | `signoff run --only coverage` on 4453115 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 on the default draw | `signoff run --only mutants` on 4453115 (frozen RTL) |
-| routed netlist equal to the RTL | proved | equivalent, scan_en low (14 min at 8 threads with the reference build) | `make equivalence`, run 11 |
-| cells | about 110,000 | 134,959 synthesized | `make synth`, run 11 |
-| die area | within 7 mm2 (plan); at most 6.7 mm2 (outline goal) | 6.976 mm2 (3,008.96 um x 2,318.24 um): plan met, outline goal not met | `make floorplan`, run 11 |
+| decode cycles, K = 640 with 672 symbols | at most 45,000 | 38,412 | bench `+test=workload`, whole sign-off of run 27 |
+| full BIST cycles, groups | at most 30,000, at most 4 | 21,593, 3 groups | bench `+test=bist`, whole sign-off of run 27 |
+| BIST passes and reports a planted fault on the final netlist | required | pass from the register port and the TAP; stuck cells in PAY1, LST2 and TUP1 and stuck data, address and mask pins in LOG0, DEG2 and DEG0 each reported at its expected address | `make own-checks` in run 27 |
+| setup and hold in every mode | clean | met: setup +0.072 ns (func, mbist and tap at the slow corner), hold +0.037 ns (fast corner), 99 of 99 items | whole sign-off of run 27 |
+| slew, capacitance, fanout | clean | clean: 46 of 46 items | whole sign-off of run 27 |
+| clock slew and port skew | within the sign-off's bounds | met: clock slew 138 ps at the typical corner (at most 150), port skew 0.504 ns, 55 of 55 items | whole sign-off of run 27 |
+| static IR drop | at most 2% at 1.25 times the heavier load (1.6% at the load in sign-off) | VDD 0.613%, VSS 0.620% at the decode load (at most 1.6%); decode is the heavier load (82.466 mW against 50.227 mW for BIST) | whole sign-off and `make own-checks` of run 27 |
+| idle cell power | at most 15% of full load | 12.59% of the decode load (decode 82.466 mW, BIST 50.227 mW) | `make own-checks` in run 27 |
+| chain lengths | within 1% | 1,884 to 1,885 flops, 0.05% | `make own-checks` (scan rules) in run 27 |
+| line and branch coverage | at least 90% | 99.47% of lines, 99.08% of branches | whole sign-off of run 27 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control | whole sign-off of run 27 |
+| routed netlist equal to the RTL | proved | equivalent, scan_en low, with the sign-off's own equivalence check passing as well | `make equivalence` on run 27's netlist |
+| DRC, LVS, antennas | clean | clean: the kit's main DRC rules (its extra rules left out, as configured), LVS, antennas, the router's checker | whole sign-off of run 27 |
+| cells | about 110,000 | 134,936 synthesized | whole sign-off of run 27 |
+| die area | at most 6.7 mm2 (outline goal) | 6.688 mm2 (2,947.52 um x 2,269.10 um), 62% | whole sign-off of run 27 |
 
 ## Documents
 
@@ -145,5 +156,16 @@ The models' delay arcs carry no derates, so you apply the chip's derates to
 them as to any cell. The reset inputs are bounded with
 `-ignore_clock_latency`, and the models' recovery arcs count the block's clock
 latency, so a bound of that kind at the chip reads the latency as margin
-(2.23 ns on core_rst_n at the slow corner of run 07). You must shorten such a
+(2.42 ns on core_rst_n at the slow corner of run 27). You must shorten such a
 bound by that latency, or time the resets flat.
+
+On run 27 the views were built and their GDS, LEF, scan definition, SDC and
+parasitics checks pass, and so does `make handoff-selftest`. The comparison
+of the models with flat timing fails its 100 ps tolerance at 252 of 4,242
+port slacks: the models read up to 0.22 ns worse than flat timing on the
+`reg_*` outputs and up to 0.38 ns worse on `scan_en` setup in shift and
+capture, and 0.24 ns better on `scan_en` hold in shift and capture. A black
+box earns no credit for the clock path that launch and capture share inside
+the block, which the longer trees of this layout make larger. You must not
+take the models' `scan_en` hold slack as it stands; time scan_en flat
+([runs/13_release_runs.rst](runs/13_release_runs.rst)).
