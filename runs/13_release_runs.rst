@@ -124,9 +124,9 @@ on VDD and 0.620% on VSS, power 106.2 mW at the decode workload, die
 6.688 mm2, cell area 3.290 mm2, 13.98 m of signal wire and 1,508,709 vias,
 134,936 synthesized cells.
 
-The project's checks ran on the same final netlist, scan definition and
-database with ``make own-checks``'s targets in the project's own build
-folder, beside the clone's own run of them, and all passed: scan shift (16
+The clone's ``make signoff`` ended with ``own-checks: PASS`` and exit 0
+(end 08:41 UTC). The same targets, run again on that final netlist, scan
+definition and database in the project's own build folder, all passed: scan shift (16
 chains, 1,884 to 1,885 flops, 7 lockup latches), scan capture (0
 mismatches), scan rules, reset, TAP, memory BIST (good memories, and the
 planted cell and pin faults each at its expected address), power (decode
