@@ -19,14 +19,20 @@ proc ends_in_check {pin} {
   return 0
 }
 
-# Worst slack of the paths from or to a port that end in a check, as timed and with the
-# capture latency counted where a bound ignores it. A timing model holds that latency in
-# its check arcs, so only the second can match the model.
+# Worst slack of the paths from or to a port that end in a check, as timed and as a
+# timing model can hold it, with the path's reconvergence credit on that second figure.
+# The model holds the capture latency in its check arcs, so a bound that ignores it has
+# it counted in. A port delay's reference pin lies inside the block, and flat timing
+# credits the clock path that the pin shares with the path's own register (the 5% derates
+# on the common part, 0.22 ns on reg_clk's delay line at the slow corner); the model
+# holds the reference as a number at its clock pin and can earn no such credit, so the
+# second figure is taken without it.
 proc port_slack {port side} {
   set direction [expr {[get_property $port direction] eq "output" ? "-to" : "-from"}]
   set sign [expr {$side eq "max" ? 1 : -1}]
   set worst none
   set counted none
+  set counted_credit 0.0
   foreach count {50 5000} {
     set ends [find_timing_paths $direction $port -path_delay $side -sort_by_slack \
       -group_path_count $count -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -42,9 +48,11 @@ proc port_slack {port side} {
       if {$worst eq "none" || $slack < $worst} {
         set worst $slack
       }
-      set with_latency [expr {$slack + $sign * $ignored}]
-      if {$counted eq "none" || $with_latency < $counted} {
-        set counted $with_latency
+      set credit [expr {1e9 * abs([$end check_crpr])}]
+      set as_model [expr {$slack + $sign * $ignored - $credit}]
+      if {$counted eq "none" || $as_model < $counted} {
+        set counted $as_model
+        set counted_credit $credit
       }
     }
     if {$worst ne "none" || [llength $ends] < $count} {
@@ -52,9 +60,9 @@ proc port_slack {port side} {
     }
   }
   if {$worst eq "none"} {
-    return {none none}
+    return {none none none}
   }
-  return [list [format %.4f $worst] [format %.4f $counted]]
+  return [list [format %.4f $worst] [format %.4f $counted] [format %.4f $counted_credit]]
 }
 
 # Print setup and hold of every port but the clock sources
