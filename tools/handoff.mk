@@ -7,9 +7,10 @@
 HANDOFF_RESULTS ?= $(FLOW_RESULTS)
 HANDOFF_POWER ?= signoff/$(DESIGN).toml
 HANDOFF_THREADS ?= 2
-# A model's port slack may differ from flat timing by this many ns, because the black-box
-# top sees each port net as a lumped load and earns no reconvergence credit at the
-# reference pin (up to 84 ps on run 07)
+# A model's port slack may differ from flat timing by this many ns, since the black-box
+# top sees each port's net as a lumped load. The reconvergence credit at a port delay's
+# reference pin, which no model can hold, is taken out of the flat slack before the
+# comparison (scripts/handoff/ports.tcl).
 HANDOFF_TOLERANCE ?= 0.1
 SCAN_CHAIN_COUNT = $(shell sed -n "s/^export SCAN_CHAINS = //p" flow/config.mk)
 HANDOFF_DIR = $(BUILD)/handoff
