@@ -33,9 +33,14 @@ proc port_slack {port side} {
   set worst none
   set counted none
   set counted_credit 0.0
-  foreach count {50 5000} {
+  # Where a bound ignores the capture latency, the end that is worst with it counted in
+  # need not be among the worst as timed (a reset reaches every register), so every end
+  # is read
+  set all_ends 200000
+  foreach count [list 50 5000 $all_ends] {
     set ends [find_timing_paths $direction $port -path_delay $side -sort_by_slack \
       -group_path_count $count -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set latency_free 0
     foreach end $ends {
       if {![ends_in_check [get_property $end endpoint]]} {
         continue
@@ -44,6 +49,9 @@ proc port_slack {port side} {
       set ignored 0.0
       if {[$end is_path_delay]} {
         set ignored [expr {1e9 * ([$end target_clk_arrival] - [$end target_clk_time] - [$end target_clk_delay])}]
+        if {abs($ignored) > 0.0005} {
+          set latency_free 1
+        }
       }
       if {$worst eq "none" || $slack < $worst} {
         set worst $slack
@@ -54,6 +62,12 @@ proc port_slack {port side} {
         set counted $as_model
         set counted_credit $credit
       }
+    }
+    if {[llength $ends] >= $all_ends} {
+      error "handoff: [get_full_name $port] has more than $all_ends ends, which are not all read"
+    }
+    if {$latency_free && [llength $ends] >= $count} {
+      continue
     }
     if {$worst ne "none" || [llength $ends] < $count} {
       break
