@@ -9,6 +9,11 @@ source $::env(LAYER_PARASITICS_FILE)
 # -2.90 ns) and scan_en came 1.86 ns late in capture.
 source $::env(DESIGN_HOME)/flow/buffer_tree.tcl
 utl::info FLW 936 "Trees rebuilt from the placement: [rebuild_buffer_trees]."
+
+# A buffer beside each signal pin, before legalization
+source $::env(DESIGN_HOME)/flow/port_buffers.tcl
+lassign [buffer_pins] moved added
+utl::info FLW 948 "Pins: $moved buffers beside their pins, $added of them new."
 global_connect
 detailed_placement
 
