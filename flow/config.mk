@@ -75,6 +75,8 @@ export SLOW_WIRE_CAPACITANCE = 1.12
 
 # Routing layers: Metal1 carries the cell pins and rails, the router uses Metal2 to Metal5
 export FASTROUTE_TCL = $(DESIGN_HOME)/flow/fastroute.tcl
+# Global routing takes the capacity that detailed routing was seen to fill
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
