@@ -9,8 +9,10 @@ FIGURE = re.compile(r"routed: ([a-z_]+) (-?[0-9.]+|none)$")
 WARNING = re.compile(r"^\s*(\[WARNING [A-Z]+-[0-9]+\]|Warning:)", re.IGNORECASE)
 CORNERS = ("slow", "fast")
 LAYOUT_KEYS = ("illegal_macros", "unconnected_supplies", "unrouted_nets")
+OVERFLOW_KEYS = ("global_route_overflow",)
 DETAILS = (("routed: macro ", "illegal_macros"), ("routed: supply ", "unconnected_supplies"),
-           ("routed: row ", "unconnected_supplies"), ("routed: net ", "unrouted_nets"))
+           ("routed: row ", "unconnected_supplies"), ("routed: net ", "unrouted_nets"),
+           ("routed: overflow ", "global_route_overflow"))
 SHOWN = 5
 
 
@@ -74,6 +76,7 @@ def main():
     parser.add_argument("--modes", nargs="*", default=[], help="modes that must have a timing log")
     parser.add_argument("--timing", nargs="*", default=[], help="logs of the timing script")
     parser.add_argument("--layout", help="log of the layout script")
+    parser.add_argument("--overflow", help="log of the global-route overflow script")
     args = parser.parse_args()
 
     # Gather the expected figures
@@ -98,6 +101,12 @@ def main():
         if error:
             faults.append(f"{args.layout}: {error}")
         expected += LAYOUT_KEYS
+        found.update(figures)
+    if args.overflow:
+        _, figures, error = read_log(args.overflow, details)
+        if error:
+            faults.append(f"{args.overflow}: {error}")
+        expected += OVERFLOW_KEYS
         found.update(figures)
     if not expected and not faults:
         faults.append("no log given")
