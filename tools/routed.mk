@@ -6,6 +6,7 @@ ROUTED_DIR = $(BUILD)/routed
 ROUTED_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ROUTED_SPEF ?= $(wildcard $(FLOW_RESULTS)/6_final.spef)
 ROUTED_PENDING = signoff/pending
+ROUTED_CONGESTION ?= $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/congestion.rpt
 FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(MACRO_NAMES),$(IHP_REFS)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 ROUTED_ENV = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SPEF_FILE=$(ROUTED_SPEF) \
@@ -27,7 +28,8 @@ define routed_layout
 	  || { tail -5 $(2); status=1; }
 endef
 
-# Time every mode at both corners, check the layout, and judge both against the pending list
+# Time every mode at both corners, check the layout, read the global route's overflow, and
+# judge them against the pending list
 routed-checks:
 	rm -rf $(ROUTED_DIR)
 	mkdir -p $(ROUTED_DIR)
@@ -36,9 +38,10 @@ routed-checks:
 	  $(call routed_timing,$(ROUTED_ODB),$$mode,constraints/$$mode.sdc,$(ROUTED_DIR)/$$mode.log); \
 	done; \
 	$(call routed_layout,$(ROUTED_ODB),$(ROUTED_DIR)/layout.log); \
+	python3 scripts/layout/overflow.py $(ROUTED_CONGESTION) > $(ROUTED_DIR)/overflow.log; \
 	python3 scripts/layout/routed_judge.py --pending $(ROUTED_PENDING) --modes $(MODES) \
 	  --timing $(foreach m,$(MODES),$(ROUTED_DIR)/$(m).log) --layout $(ROUTED_DIR)/layout.log \
-	  > $(ROUTED_DIR)/verdict.txt || status=1; \
+	  --overflow $(ROUTED_DIR)/overflow.log > $(ROUTED_DIR)/verdict.txt || status=1; \
 	cat $(ROUTED_DIR)/verdict.txt; \
 	exit $$status
 
@@ -74,6 +77,13 @@ routed-checks-selftest:
 	$(call routed_timing,$(ROUTED_ODB),shift,$(SELFTEST_DIR)/shift_tight.sdc,$(SELFTEST_DIR)/tight.log); \
 	$(call routed_expect,--timing $(SELFTEST_DIR)/tight.log,setup_slack_shift_slow); \
 	$(call routed_expect,--timing $(SELFTEST_DIR)/tight.log,hold_slack_shift_fast); \
+	printf '%s\n' "violation type: Vertical congestion" "	srcs: net:a net:b" \
+	  "	comment: capacity:20 usage:23 congestion:3" "	bbox = (0.0, 0.0) - (7.2, 7.2) on Layer -" \
+	  > $(SELFTEST_DIR)/congestion.rpt; \
+	python3 scripts/layout/overflow.py $(SELFTEST_DIR)/congestion.rpt > $(SELFTEST_DIR)/overflow.log; \
+	$(call routed_expect,--overflow $(SELFTEST_DIR)/overflow.log,global_route_overflow); \
+	python3 scripts/layout/overflow.py $(SELFTEST_DIR)/missing.rpt > $(SELFTEST_DIR)/overflow_missing.log; \
+	$(call routed_expect,--overflow $(SELFTEST_DIR)/overflow_missing.log,global_route_overflow); \
 	for kind in macro_overlap macro_off_grid wire_removed supply_pin_open supply_unwired; do \
 	  echo "routed-checks-selftest: bad copy $$kind"; \
 	  ODB_FILE=$(ROUTED_ODB) BAD_KIND=$$kind BAD_ODB_FILE=$(SELFTEST_DIR)/bad.odb \
