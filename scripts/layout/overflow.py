@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Global-route overflow from the router's congestion report, as a routed-check figure.
 
-The report lists each gcell edge whose wires exceed the derated capacity, with its
-capacity, usage and overflow. An empty report is no overflow; a missing one, or a
+The report has an entry for each gcell whose wires exceed the derated capacity in one
+direction, with that capacity, the usage and the overflow in tracks. An empty report is no overflow; a missing one, or a
 record that does not parse, is a failure to measure.
 """
 
@@ -35,12 +35,12 @@ def main():
         sys.exit(1)
     total = sum(int(record[3]) for record in records)
     short = sum(1 for record in records if int(record[2]) > int(record[1]))
-    print(f"routed: {len(records)} gcell edges over the derated capacity by {total} tracks "
+    print(f"routed: {len(records)} entries of the report, {total} tracks over the derated capacity "
           f"({sum(int(r[3]) for r in records if r[0] == 'Horizontal')} horizontal, "
           f"{sum(int(r[3]) for r in records if r[0] == 'Vertical')} vertical)")
     for direction, capacity, usage, overflow, x0, y0, x1, y1 in \
             sorted(records, key=lambda r: -int(r[3]))[:args.shown]:
-        print(f"routed: overflow {direction.lower()} edge ({x0}, {y0}) - ({x1}, {y1}) um: "
+        print(f"routed: overflow {direction.lower()} at ({x0}, {y0}) - ({x1}, {y1}) um: "
               f"capacity {capacity}, usage {usage}")
     print(f"routed: global_route_overflow {total}")
 
