@@ -198,6 +198,16 @@ dict for {name branch} $branches {
 # against 0.6 ns. Each gate therefore takes its clock from higher up the tree, about the
 # chain's delay earlier at the slow corner, through an even number of inverters, so that
 # its registers come back to the mean and the macro stays ahead of them.
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc slow_arrival {pin_name} {
   sta::with_output_to_variable text {
     report_arrival -scene slow -digits 4 [get_pins $pin_name]
@@ -245,8 +255,12 @@ dict for {name branch} $branches {
       if {$arrival eq "" || $arrival < $target} {
         break
       }
-      set best $above
-      set best_arrival $arrival
+      # A net that already drives the fanout limit takes no gate: on run 28, eleven gates
+      # went to one net near the root, which then drove 13 pins against the limit of 8
+      if {[input_loads $above] < $::env(CTS_CLUSTER_SIZE)} {
+        set best $above
+        set best_arrival $arrival
+      }
     }
     set current $above
   }
