@@ -208,6 +208,74 @@ proc input_loads {net} {
   return $loads
 }
 
+# The net nearest a gate that a repeater of the same kind as the given net's drives from
+# the same net, and that drives fewer pins than the fanout limit; NULL if none
+proc sibling_with_room {net gate} {
+  set driver [net_driver_inst $net]
+  if {$driver eq "NULL" || ![is_clock_repeater $driver]} {
+    return NULL
+  }
+  set kind [string match sg13g2_inv_* [[$driver getMaster] getName]]
+  set parent [[$driver findITerm A] getNet]
+  lassign [$gate getLocation] gx gy
+  set nearest NULL
+  set nearest_distance -1
+  foreach iterm [$parent getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $driver || ![$iterm isInputSignal] || ![is_clock_repeater $other]} {
+      continue
+    }
+    if {[string match sg13g2_inv_* [[$other getMaster] getName]] != $kind} {
+      continue
+    }
+    set output NULL
+    foreach other_iterm [$other getITerms] {
+      if {[$other_iterm isOutputSignal]} {
+        set output [$other_iterm getNet]
+      }
+    }
+    if {$output eq "NULL" || [input_loads $output] >= $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    lassign [$other getLocation] x y
+    set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest $output
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
+}
+
+# A copy of a full net's repeater, beside it and driven from the same net, with a net of
+# its own for the gates that find no room; NULL where the driving net is full as well
+proc clone_driver {net} {
+  set block [ord::get_db_block]
+  set driver [net_driver_inst $net]
+  if {$driver eq "NULL" || ![is_clock_repeater $driver]} {
+    return NULL
+  }
+  set parent [[$driver findITerm A] getNet]
+  if {[input_loads $parent] >= $::env(CTS_CLUSTER_SIZE)} {
+    return NULL
+  }
+  set index [incr ::macro_clock_clones]
+  set clone [odb::dbInst_create $block [$driver getMaster] macro_clock_clone_$index]
+  set output [odb::dbNet_create $block clknet_macro_clone_$index]
+  $output setSigType CLOCK
+  [$clone findITerm A] connect $parent
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect $output
+    }
+  }
+  lassign [$driver getLocation] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  return $output
+}
+set ::macro_clock_clones 0
+
 proc slow_arrival {pin_name} {
   sta::with_output_to_variable text {
     report_arrival -scene slow -digits 4 [get_pins $pin_name]
@@ -256,10 +324,22 @@ dict for {name branch} $branches {
         break
       }
       # A net that already drives the fanout limit takes no gate: on run 28, eleven gates
-      # went to one net near the root, which then drove 13 pins against the limit of 8
+      # went to one net near the root, which then drove 13 pins against the limit of 8.
+      # A full net gives way to its nearest sibling of the same polarity with room, which
+      # the same kind of repeater drives from the same net, so that the gate still gets its
+      # whole advance (taking the next net down left port skew at 0.71 ns on run 31).
       if {[input_loads $above] < $::env(CTS_CLUSTER_SIZE)} {
         set best $above
         set best_arrival $arrival
+      } else {
+        set sibling [sibling_with_room $above $gate]
+        if {$sibling eq "NULL"} {
+          set sibling [clone_driver $above]
+        }
+        if {$sibling ne "NULL"} {
+          set best $sibling
+          set best_arrival $arrival
+        }
       }
     }
     set current $above
@@ -291,7 +371,7 @@ dict for {name branch} $branches {
     set leaf $above
   }
 }
-utl::info FLW 989 "Macro clocks: $advanced gates clocked earlier by their chains."
+utl::info FLW 989 "Macro clocks: $advanced gates clocked earlier by their chains, $::macro_clock_clones repeaters copied for room."
 estimate_parasitics -placement
 dict for {name branch} $branches {
   lassign $branch macro top loads gx gy label before
