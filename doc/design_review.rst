@@ -363,3 +363,30 @@ same way. Its findings are the rows T1 to T8.
        so that the strip registers return to the mean and the macro stays
        ahead of them.
      - the sign-off's clocks and slack checks (runs 26 and 27)
+   * - T20
+     - Placement put the port buffers among their logic, up to 880 um from
+       the pins, and scan_en had none, since it is held by case analysis in
+       the functional mode. Port nets of up to 0.54 pF then lay behind the
+       pins, and a timing model, which sees such a net as one lumped load,
+       read scan_en's setup 0.38 ns and its hold 0.24 ns away from flat
+       timing (run 27).
+     - medium
+     - Each signal pin but the clocks' gets a buffer beside it after
+       placement, so that a pin's net is a few um long and the buffer drives
+       the wire inside the block. Input pins then load a driver with at most
+       0.058 pF.
+     - the hand-off's model comparison and the sign-off's slack and
+       electrical checks (runs 28 and 31)
+   * - T21
+     - Global routing overflowed by 38,537 tracks at a 30% reserve on every
+       layer, while detailed routing filled the same gcells to a median of
+       70 to 91% of the tracks on Metal3 to Metal5 without a violation: the
+       reserve did not describe what detailed routing can use where no pins
+       are (run 27).
+     - low
+     - Placement keeps the 30% reserve, so that it spreads cells where
+       routing would be tight; global routing keeps 30% on Metal2, where the
+       pins are reached, and 15% on Metal3 to Metal5. The remaining overflow,
+       in the gaps of the north rows and the south channel, is listed with
+       three attempts.
+     - the routed checks' overflow figure (runs 28 to 31)

@@ -182,3 +182,23 @@ Pins are placed by interface: ``core_clk``, ``core_rst_n`` and ``in_*`` on
 the west side, ``out_*`` on the east side, ``reg_*`` with ``reg_clk`` and
 ``reg_rst_n`` on the north side, ``tap_*`` and ``scan_*`` on the south
 side. Signals use Metal1 to Metal5 only.
+
+Each signal pin but the clocks' has a buffer beside it, inside the core edge,
+placed after global placement and legalized with the rest
+(``flow/port_buffers.tcl``): the pin's net is a few um long, and the buffer
+drives the wire to the logic (review T20).
+
+Routing capacity
+----------------
+
+Placement reads a 30% reserve on Metal2 to Metal5 (``flow/fastroute.tcl``),
+so that routability-driven placement spreads cells wherever routing would be
+tight. Global routing reads the capacity that detailed routing was seen to
+fill on run 27: 70% of the tracks on Metal2, where the cell pins are reached,
+and 85% on Metal3 to Metal5 (``flow/global_route.tcl``, review T21). Against
+that capacity the global route still overflows in the gaps of the north rows,
+where the north channel's wires cross N2 and N3 to the centre band, and along
+the south channel in front of LST0 and LST1; every gcell edge there keeps free
+tracks, and detailed routing ends with no violation. The figure and the three
+attempts at it stand in ``signoff/pending``
+(``runs/14_pin_buffers_and_route_capacity.rst``).

@@ -288,6 +288,12 @@ from the mean clock arrival at the block's port registers.
 The block is timed with an ``sg13g2_buf_4`` driving each input, a load of
 20 fF on each output and 40 fF on each ``out_*`` port.
 
+Each signal pin but the three clocks' has a buffer beside it, inside the
+core edge, so a pin's net inside the block is a few um long: an input loads
+your driver with that buffer's input, and an output is driven by a buffer at
+the pin. The timing models give each input's load; the largest is
+``tap_trst_n``'s, 0.058 pF, and most are about 0.005 pF (run 28).
+
 Scan test
 ---------
 
@@ -398,6 +404,21 @@ kit's slow (1.08 V, 125 C) and fast (1.32 V) libraries.
      - flat chip timing with the final netlist
    * - SDC, per mode
      - timing the block alone, or merging its constraints into the chip's
+
+Using the timing models:
+
+- Their delay arcs carry no derates: apply the chip's derates to them as to
+  any cell.
+- A port's budget is counted from the mean clock arrival at the port
+  registers, a pin inside the block. Flat timing credits the part of the
+  clock path that this pin shares with the path's own register (up to
+  0.19 ns at the slow corner on the ``reg_*`` ports); a model cannot, so it
+  reads those ports up to that much worse than flat timing. Elsewhere the
+  models match flat timing of the routed block to within 0.07 ns (run 28).
+- The reset inputs are bounded with ``-ignore_clock_latency``, while the
+  models' recovery arcs count the block's clock latency, so a bound of that
+  kind at the chip reads the latency as margin. Shorten such a bound by the
+  block's latency, or time the resets flat.
 
 The block is not signed off. The README lists the misses that are still
 open, and you should read it before you take a hand-off.

@@ -274,3 +274,33 @@ checks (BIST, scan capture and rules, TAP) on its final netlist in
      - 0
      - 3.290 (the sign-off's cell_area_um2)
      - `Whole sign-off from clean checkouts <13_release_runs.rst>`_
+   * - route-62e (run 28)
+     - as 15b179d, in a scratch clone
+     - GDS, sign-off slack, electrical, clocks; hand-off views
+     - +0.371 (sign-off)
+     - 0.0
+     - +0.027 (sign-off, fast)
+     - 9,724 (capacity of ``flow/global_route.tcl``)
+     - 0
+     - not measured
+     - `Pin buffers, the model comparison and the global router's capacity <14_pin_buffers_and_route_capacity.rst>`_
+   * - place-62f (run 29)
+     - as run 28, north gaps 180 um, channels 150 um
+     - global route
+     - +0.246 (router, after the tree)
+     - not read
+     - +0.094 (router, after the tree)
+     - 9,015
+     - not run
+     - not measured
+     - `Pin buffers, the model comparison and the global router's capacity <14_pin_buffers_and_route_capacity.rst>`_
+   * - place-62g (run 30)
+     - as run 28, north gaps 160 um
+     - global route
+     - +0.158 (router, after the tree)
+     - not read
+     - +0.098 (router, after the tree)
+     - 8,081
+     - not run
+     - not measured
+     - `Pin buffers, the model comparison and the global router's capacity <14_pin_buffers_and_route_capacity.rst>`_
