@@ -361,8 +361,11 @@ same way. Its findings are the rows T1 to T8.
      - The plan's clock latencies change again: each macro's clock gate
        takes its clock from higher up the tree, by about its chain's delay,
        so that the strip registers return to the mean and the macro stays
-       ahead of them.
-     - the sign-off's clocks and slack checks (runs 26 and 27)
+       ahead of them. A gate takes only a net below the fanout limit of 8,
+       or else a sibling net with room or a copy of the net's repeater
+       (run 28 had loaded one net with 13 pins).
+     - the sign-off's clocks and slack checks (runs 26 and 27); its
+       electrical and clocks checks (run 32)
    * - T20
      - Placement put the port buffers among their logic, up to 880 um from
        the pins, and scan_en had none, since it is held by case analysis in
@@ -376,7 +379,7 @@ same way. Its findings are the rows T1 to T8.
        the wire inside the block. Input pins then load a driver with at most
        0.058 pF.
      - the hand-off's model comparison and the sign-off's slack and
-       electrical checks (runs 28 and 31)
+       electrical checks (runs 28 and 32)
    * - T21
      - Global routing overflowed by 38,537 tracks at a 30% reserve on every
        layer, while detailed routing filled the same gcells to a median of
@@ -389,4 +392,4 @@ same way. Its findings are the rows T1 to T8.
        pins are reached, and 15% on Metal3 to Metal5. The remaining overflow,
        in the gaps of the north rows and the south channel, is listed with
        three attempts.
-     - the routed checks' overflow figure (runs 28 to 31)
+     - the routed checks' overflow figure (runs 28 to 32)

@@ -292,7 +292,7 @@ Each signal pin but the three clocks' has a buffer beside it, inside the
 core edge, so a pin's net inside the block is a few um long: an input loads
 your driver with that buffer's input, and an output is driven by a buffer at
 the pin. The timing models give each input's load; the largest is
-``tap_trst_n``'s, 0.058 pF, and most are about 0.005 pF (run 28).
+``tap_trst_n``'s, 0.054 pF, and most are about 0.005 pF (run 32).
 
 Scan test
 ---------
@@ -414,11 +414,12 @@ Using the timing models:
   clock path that this pin shares with the path's own register (up to
   0.19 ns at the slow corner on the ``reg_*`` ports); a model cannot, so it
   reads those ports up to that much worse than flat timing. Elsewhere the
-  models match flat timing of the routed block to within 0.07 ns (run 28).
+  models match flat timing of the routed block to within 0.07 ns (run 32).
 - The reset inputs are bounded with ``-ignore_clock_latency``, while the
   models' recovery arcs count the block's clock latency, so a bound of that
   kind at the chip reads the latency as margin. Shorten such a bound by the
   block's latency, or time the resets flat.
 
-The block is not signed off. The README lists the misses that are still
-open, and you should read it before you take a hand-off.
+Release 1.1 (run 32) is signed off, and its views passed every hand-off
+check. The README lists what is still open; read it before you take a
+hand-off.

@@ -190,3 +190,93 @@ the same net, and the gate takes the copy's net. Taking siblings alone still
 left PAY7 at 0.155 ns; with the copy all 23 gates advance by 0.33 to
 0.67 ns (PAY7 0.360 ns), with one repeater copied. Run 32 is the whole
 sign-off of that flow.
+
+Run 31, commit 84eb127 (the fanout limit alone)
+-----------------------------------------------
+
+A clean checkout of 84eb127 built the layout in 22 minutes; its placement
+and its results through the ECO were those of run 28's clone rebuilt from
+the clock tree, whose port skew had failed (above). Its whole sign-off passed
+every check that finished (design to lvs, parasitics, electrical, corners
+and slack), and was then stopped by the machine's memory limit, with two
+other runs beside it; its project checks had passed the scan, capture, scan
+rule, reset, TAP and BIST simulations of the new netlist before the run was
+ended. Global routing: 14,483 tracks over the derated capacity.
+
+Run 32, commit c22b34b (release 1.1)
+------------------------------------
+
+``make THREADS=8 signoff SIGNOFF_ARGS=--record`` in a clean clone, with an
+empty build folder: the flow took 22 minutes, the sign-off (four jobs) 75,
+the project's checks 14, beside other runs on the machine. The clone sat
+outside the project's folder, so the lock comparison had nothing to compare
+(N/A); CI makes it on every landing.
+
+The layout: 270 pin buffers (one new, for scan_en); all 23 macro clock gates
+advanced, one repeater copied; global routing 13,468 tracks over the derated
+capacity in 4,990 gcells, every edge with free tracks; no router violation;
+after the ECO +0.306 ns setup and +0.148 ns hold by the router's own
+extraction, and no slew or load miss.
+
+::
+
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  crossings    23 of 23 items passed
+   PASS  coverage     7 of 7 items passed
+   PASS  power        5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   46 of 46 items passed
+   PASS  corners      21 of 21 items passed
+   PASS  slack        99 of 99 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       55 of 55 items passed
+   PASS  sdc          49 of 49 items passed
+   PASS  constrained  40 of 40 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed
+   PASS  faults       5 of 5 items passed
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS elmali_fec: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+Its figures, against run 27 (release 1.0):
+
+=============================  ============  ============
+figure                         run 27        run 32
+=============================  ============  ============
+setup slack (sign-off)         +0.072 ns     +0.344 ns
+hold slack (sign-off, fast)    +0.037 ns     +0.109 ns
+port skew, capture slow        0.504 ns      0.375 ns
+clock slew, typical corner     138 ps        77 ps
+IR drop VDD / VSS              0.613/0.620%  0.593/0.608%
+power, decode workload         106.2 mW      106.2 mW
+cell area                      3.290 mm2     3.279 mm2
+signal wire                    13.98 m       13.73 m
+global-route overflow          38,537        13,468 (new capacity)
+largest input pin load         0.541 pF      0.054 pF
+models within 100 ps of flat   3,990/4,242   4,242/4,242
+=============================  ============  ============
+
+``make own-checks`` ended ``own-checks: PASS``: scan shift through all 16
+chains, scan capture against the RTL, the scan rules, the reset and TAP
+simulations, BIST good and with faults planted in cells and at pins, power
+(idle 12.23% of decode; decode 82.416 mW against BIST 49.835 mW), the IR
+workload and the macro clocks, each with its self-test. On the same clone
+``make THREADS=6 equivalence`` ended EQUIVALENT, ``make -j2 handoff`` ended
+``handoff: PASS`` (10 models, 0 misses; mean difference 2.2 to 3.6 ps, worst
+-65.6 ps on ``tap_trst_n`` setup, the largest credit taken out 0.189 ns) and
+``make handoff-selftest`` PASS.

@@ -8,7 +8,8 @@ not judged before the clock tree. Timing of route-58 is the layout's own
 constraint set at both corners on extracted wires after the ECO stage; that
 of route-58b is the sign-off's, marked so.
 Overflow is the global router's count of tracks short of the derated
-capacity; DRC is the router's count after detailed routing. Area is the
+capacity (a 30% reserve on every layer up to run 27; from run 28 on, 70% of
+the tracks on Metal2 and 85% on Metal3 to Metal5); DRC is the router's count after detailed routing. Area is the
 standard-cell area, macros and fillers excluded. The record of the
 mutant check is in `Mutant check and a simulation mismatch <03_mutant_harness.rst>`_,
 that of the routed-design checks and the IR workload on the final
@@ -17,7 +18,9 @@ database of route-58c in `Routed-design checks and the IR workload on run 07
 same database, and their timing models against flat timing are recorded in
 `Hand-off views of run 07 <handoff_views.rst>`_, and the production-test
 checks (BIST, scan capture and rules, TAP) on its final netlist in
-`Production test on the final netlist of run 07 <production_test.rst>`_.
+`Production test on the final netlist of run 07 <production_test.rst>`_. The hand-off views, project checks and equivalence proof of release
+1.1 (run 32) are in `Pin buffers, the model comparison and the global
+router's capacity <14_pin_buffers_and_route_capacity.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -303,4 +306,24 @@ checks (BIST, scan capture and rules, TAP) on its final netlist in
      - 8,081
      - not run
      - not measured
+     - `Pin buffers, the model comparison and the global router's capacity <14_pin_buffers_and_route_capacity.rst>`_
+   * - route-62h (run 31)
+     - 84eb127, clean checkout
+     - GDS, whole sign-off stopped by memory after slack; port skew of the same layout 0.712 ns (failed)
+     - +0.159 (router, slow capacitance)
+     - 0.0
+     - +0.068 (router, fast)
+     - 14,483
+     - 0
+     - not measured
+     - `Pin buffers, the model comparison and the global router's capacity <14_pin_buffers_and_route_capacity.rst>`_
+   * - route-62i (run 32)
+     - c22b34b, clean checkout (release 1.1)
+     - GDS, whole sign-off: SIGNOFF PASS; project's checks, equivalence and hand-off pass
+     - +0.344 (sign-off)
+     - 0.0
+     - +0.109 (sign-off, fast)
+     - 13,468
+     - 0
+     - 3.279 (the sign-off's cell_area_um2)
      - `Pin buffers, the model comparison and the global router's capacity <14_pin_buffers_and_route_capacity.rst>`_

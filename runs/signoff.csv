@@ -5,16 +5,16 @@ elmali_fec,bench_busy_start_ns,83489
 elmali_fec,bench_decode_cycles,38412
 elmali_fec,bench_idle_end_ns,407681
 elmali_fec,bench_idle_start_ns,391681
-elmali_fec,cell_area_um2,3.28971e+06
+elmali_fec,cell_area_um2,3.27902e+06
 elmali_fec,core_area_um2,6.57214e+06
 elmali_fec,die_area_um2,6.68822e+06
-elmali_fec,excepted_endpoints,128780
+elmali_fec,excepted_endpoints,128662
 elmali_fec,exceptions,40
-elmali_fec,hold_slack_ns,0.036559
+elmali_fec,hold_slack_ns,0.10917
 elmali_fec,max_delays_ns,118
 elmali_fec,period_ns,8
-elmali_fec,power_mw,106.165
-elmali_fec,setup_slack_ns,0.071639
+elmali_fec,power_mw,106.193
+elmali_fec,setup_slack_ns,0.344262
 elmali_fec,synth_cells,134936
-elmali_fec,timed_endpoints,534626
-elmali_fec,wire_length_um,1.39821e+07
+elmali_fec,timed_endpoints,534567
+elmali_fec,wire_length_um,1.37304e+07

@@ -10,54 +10,60 @@ elimination in a flop array, and sends the K source symbols out over a second
 
 ![routed layout](doc/layout.png)
 
+The layout of run 32 (release 1.1): macros, cells and signal routing, with
+the TopMetal straps and supply wires hidden, drawn by `make picture`.
+
 ## Status
 
-**Release 1.0 is commit db4c8bd, and it is signed off.** A whole `make
-signoff` from a clean checkout of that commit (run 27, with `--record`) gave
+**Release 1.1 is commit c22b34b, and it is signed off.** A whole `make
+signoff` from a clean checkout of that commit (run 32, with `--record`) gave
 `SIGNOFF PASS elmali_fec: 29 passed` (the lock comparison, the frozen and
 rebuilt lists, the levels and the record check had nothing to judge there),
-and the project's checks on its final netlist and database all passed
-([runs/13_release_runs.rst](runs/13_release_runs.rst)). Its figures are in
-`runs/signoff.csv`. The sign-off command `signoff` is the tool that this
-sign-off needs; the run table in [runs/README.rst](runs/README.rst) lists
-every run.
+and the project's checks on its final netlist and database all passed;
+`make handoff` and `make handoff-selftest` passed on the same checkout
+([runs/14_pin_buffers_and_route_capacity.rst](runs/14_pin_buffers_and_route_capacity.rst)).
+Its figures are in `runs/signoff.csv`. Release 1.0 (commit db4c8bd, run 27,
+[runs/13_release_runs.rst](runs/13_release_runs.rst)) was signed off too; its
+hand-off models missed their comparison with flat timing, which release 1.1
+closes. The sign-off command `signoff` is the tool that this sign-off needs;
+the run table in [runs/README.rst](runs/README.rst) lists every run.
 
 **RTL freeze is declared at commit f187821** (134,935 cells, 30,470
 registers). Review row T4 (a first beat held through BIST) was fixed after
 freeze under the change rule; synthesis of the current RTL gives 134,936
-cells (run 27).
+cells (run 32).
 
-**Closed in this round** (runs 17 to 27,
-[runs/12_extraction_and_strip_fences.rst](runs/12_extraction_and_strip_fences.rst)):
+**Closed in this round** (runs 28 to 32,
+[runs/14_pin_buffers_and_route_capacity.rst](runs/14_pin_buffers_and_route_capacity.rst)):
 
-- Setup and hold in every mode at both corners, and every slew and load
-  limit. The flow timed via cuts at the platform's 2 ohms where the kit's LEF
-  and the sign-off take 20, the capture strips' fences evicted cells past the
-  next macro row, and placement and tree repair timed wires by fitted values
-  that read the routed paths up to 1.9 ns better than the sign-off. Every
-  stage now takes the LEF's cut resistance, the fences are released before
-  legalization, and the repairs and the ECO time wires at the slow corner's
-  capacitance (run 16 at sign-off: setup -1.80 ns, 189 slew and 34 load
-  misses).
-- Port skew in capture: each macro's clock gate now takes its clock from
-  higher up the tree by about its delay chain, so that the strip registers
-  return to the mean arrival (run 25: 0.609 ns against 0.6 ns; run 27:
-  0.504 ns).
-- The outline goal: the block is placed at the specified 62% and routes
-  without a violation, on a die of 6.688 mm2 against 6.7 mm2 (run 24).
-- Scan capture on the final netlist: the pattern had loaded indexes past the
-  end of their vectors, where the RTL reads x; one bit of each such index is
-  now held.
+- The hand-off models against flat timing: every one of the 4,242 port
+  slacks of the ten models lies within the 100 ps tolerance on run 32 (mean
+  difference 2.2 to 3.6 ps, worst 66 ps on `tap_trst_n` setup). Flat timing
+  had credited the clock path that a port's reference pin shares with its
+  register (0.22 ns on the `reg_*` ports), which no model can hold: that
+  credit is now counted out of the flat slack and shown. `scan_en` had no
+  buffer at its pin and 0.54 pF of wire behind it, which a model sees as one
+  lump (0.38 ns off): each signal pin but the clocks' now has a buffer beside
+  it, and the largest input load is 0.054 pF (review T20).
+- The fanout of the macro clock gates' nets: the gates moved up the tree had
+  loaded one net with 13 pins against 8; a full net now gives way to a
+  sibling with room or to a copy of its repeater; port skew in capture is
+  0.375 ns (0.504 ns on run 27).
+- Global routing's capacity: placement keeps a 30% reserve, global routing
+  takes what detailed routing was seen to fill (70% of Metal2, 85% of Metal3
+  to Metal5; review T21), and its overflow is now a figure of the routed
+  checks.
 
 **Open**, none of them a sign-off item:
 
-- Global routing reports 38,537 tracks over the derated capacity (0.3 on
-  every layer) before detailed routing, which ends with no violation; the
-  ECO repairs on extracted wires, not on the global routes.
-- The hand-off models' comparison with flat timing misses its 100 ps
-  tolerance at 252 port slacks (see Hand-off views below).
-- The router's own reading after the ECO keeps +0.005 ns of hold at the fast
-  corner against its 0.15 ns margin; the sign-off reads +0.037 ns.
+- Global routing still reports 13,468 tracks over that derated capacity on
+  run 32 (38,537 at the 30% reserve on run 27), in the gaps of the north
+  rows and along the channels; every gcell edge keeps free tracks and
+  detailed routing ends with no violation. It stands in `signoff/pending`
+  with three attempts (runs 28 to 30); the ECO repairs on extracted wires,
+  not on global routes.
+- The router's own reading after the ECO keeps +0.148 ns of hold at the
+  fast corner against its 0.15 ns margin; the sign-off reads +0.109 ns.
 - The design review rows are listed with the run that covers each in
   [doc/design_review.rst](doc/design_review.rst).
 
@@ -69,27 +75,28 @@ inactive columns, against 0.1% at 64 columns.
 
 ## Targets
 
-Figures come from the whole sign-off of run 27 (clean checkout of commit
-db4c8bd, [runs/13_release_runs.rst](runs/13_release_runs.rst)) unless the
-row names another run.
+Figures come from the whole sign-off of run 32 (clean checkout of commit
+c22b34b, release 1.1,
+[runs/14_pin_buffers_and_route_capacity.rst](runs/14_pin_buffers_and_route_capacity.rst))
+and the project's checks of the same run, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| decode cycles, K = 640 with 672 symbols | at most 45,000 | 38,412 | bench `+test=workload`, whole sign-off of run 27 |
-| full BIST cycles, groups | at most 30,000, at most 4 | 21,593, 3 groups | bench `+test=bist`, whole sign-off of run 27 |
-| BIST passes and reports a planted fault on the final netlist | required | pass from the register port and the TAP; stuck cells in PAY1, LST2 and TUP1 and stuck data, address and mask pins in LOG0, DEG2 and DEG0 each reported at its expected address | `make own-checks` in run 27 |
-| setup and hold in every mode | clean | met: setup +0.072 ns (func, mbist and tap at the slow corner), hold +0.037 ns (fast corner), 99 of 99 items | whole sign-off of run 27 |
-| slew, capacitance, fanout | clean | clean: 46 of 46 items | whole sign-off of run 27 |
-| clock slew and port skew | within the sign-off's bounds | met: clock slew 138 ps at the typical corner (at most 150), port skew 0.504 ns, 55 of 55 items | whole sign-off of run 27 |
-| static IR drop | at most 2% at 1.25 times the heavier load (1.6% at the load in sign-off) | VDD 0.613%, VSS 0.620% at the decode load (at most 1.6%); decode is the heavier load (82.466 mW against 50.227 mW for BIST) | whole sign-off and `make own-checks` of run 27 |
-| idle cell power | at most 15% of full load | 12.59% of the decode load (decode 82.466 mW, BIST 50.227 mW) | `make own-checks` in run 27 |
-| chain lengths | within 1% | 1,884 to 1,885 flops, 0.05% | `make own-checks` (scan rules) in run 27 |
-| line and branch coverage | at least 90% | 99.47% of lines, 99.08% of branches | whole sign-off of run 27 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control | whole sign-off of run 27 |
-| routed netlist equal to the RTL | proved | equivalent, scan_en low, with the sign-off's own equivalence check passing as well | `make equivalence` on run 27's netlist |
-| DRC, LVS, antennas | clean | clean: the kit's main DRC rules (its extra rules left out, as configured), LVS, antennas, the router's checker | whole sign-off of run 27 |
-| cells | about 110,000 | 134,936 synthesized | whole sign-off of run 27 |
-| die area | at most 6.7 mm2 (outline goal) | 6.688 mm2 (2,947.52 um x 2,269.10 um), 62% | whole sign-off of run 27 |
+| decode cycles, K = 640 with 672 symbols | at most 45,000 | 38,412 | bench `+test=workload`, whole sign-off of run 32 |
+| full BIST cycles, groups | at most 30,000, at most 4 | 21,593, 3 groups | bench `+test=bist`, whole sign-off of run 32 |
+| BIST passes and reports a planted fault on the final netlist | required | pass from the register port and the TAP; stuck cells in PAY1, LST2 and TUP1 and stuck data, address and mask pins in LOG0, DEG2 and DEG0 each reported at its expected address | `make own-checks` in run 32 |
+| setup and hold in every mode | clean | met: setup +0.344 ns (func, mbist and tap at the slow corner), hold +0.109 ns (func at the fast corner), 99 of 99 items | whole sign-off of run 32 |
+| slew, capacitance, fanout | clean | clean: 46 of 46 items | whole sign-off of run 32 |
+| clock slew and port skew | within the sign-off's bounds | met: clock slew 77 ps at the typical corner (at most 150), port skew 0.375 ns (at most 0.6), 55 of 55 items | whole sign-off of run 32 |
+| static IR drop | at most 2% at 1.25 times the heavier load (1.6% at the load in sign-off) | VDD 0.593%, VSS 0.608% at the decode load (at most 1.6%); decode is the heavier load (82.416 mW against 49.835 mW for BIST) | whole sign-off and `make own-checks` of run 32 |
+| idle cell power | at most 15% of full load | 12.23% of the decode load (decode 82.416 mW, BIST 49.835 mW) | `make own-checks` in run 32 |
+| chain lengths | within 1% | 1,884 to 1,885 flops, 0.05% | `make own-checks` (scan rules) in run 32 |
+| line and branch coverage | at least 90% | 99.47% of lines, 99.08% of branches | whole sign-off of run 32 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control | whole sign-off of run 32 |
+| routed netlist equal to the RTL | proved | equivalent, scan_en low, with the sign-off's own equivalence check passing as well | `make equivalence` on run 32's netlist |
+| DRC, LVS, antennas | clean | clean: the kit's main DRC rules (its extra rules left out, as configured), LVS, antennas, the router's checker | whole sign-off of run 32 |
+| cells | about 110,000 | 134,936 synthesized | whole sign-off of run 32 |
+| die area | at most 6.7 mm2 (outline goal) | 6.688 mm2 (2,947.52 um x 2,269.10 um), 62% | whole sign-off of run 32 |
 
 ## Documents
 
@@ -156,16 +163,19 @@ The models' delay arcs carry no derates, so you apply the chip's derates to
 them as to any cell. The reset inputs are bounded with
 `-ignore_clock_latency`, and the models' recovery arcs count the block's clock
 latency, so a bound of that kind at the chip reads the latency as margin
-(2.42 ns on core_rst_n at the slow corner of run 27). You must shorten such a
-bound by that latency, or time the resets flat.
+(2.21 ns on core_rst_n at the slow corner of run 32). You must shorten such a
+bound by that latency, or time the resets flat. A port's budget counts from
+the mean clock arrival at the port registers, a pin inside the block; flat
+timing credits the clock path that this pin shares with the path's own
+register, and a model cannot, so the models read the `reg_*` ports up to
+0.19 ns worse than flat timing at the slow corner.
 
-On run 27 the views were built and their GDS, LEF, scan definition, SDC and
-parasitics checks pass, and so does `make handoff-selftest`. The comparison
-of the models with flat timing fails its 100 ps tolerance at 252 of 4,242
-port slacks: the models read up to 0.22 ns worse than flat timing on the
-`reg_*` outputs and up to 0.38 ns worse on `scan_en` setup in shift and
-capture, and 0.24 ns better on `scan_en` hold in shift and capture. A black
-box earns no credit for the clock path that launch and capture share inside
-the block, which the longer trees of this layout make larger. You must not
-take the models' `scan_en` hold slack as it stands; time scan_en flat
-([runs/13_release_runs.rst](runs/13_release_runs.rst)).
+On run 32 (a clean checkout of release 1.1, `make -j2 handoff`) every view
+was built and every check passed: GDS (60 of 60 cells and macros), LEF (273
+signal pins on their sides, 10 supply pins at the feed points), the 16
+chains, the five SDC files read back alone, the parasitics, and the models
+against flat timing, all 4,242 port slacks within 100 ps once the
+reconvergence credit is taken out of the flat figure (mean difference 2.2 to
+3.6 ps a model, worst 66 ps on `tap_trst_n` setup). `make handoff-selftest`
+passed on the same views
+([runs/14_pin_buffers_and_route_capacity.rst](runs/14_pin_buffers_and_route_capacity.rst)).
