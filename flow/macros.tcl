@@ -60,11 +60,7 @@ set n2_bottom [snap [expr {$n1_bottom - $channel - $large_height}] $core_bottom 
 set n3_bottom [expr {$n2_bottom - $large_height}]
 place_row N1 {u_pay0 u_pay1 u_pay2} R0 $north_x $n1_bottom bottom
 place_row N2 {u_pay3 u_pay4 u_pay5} MX $north_x $n2_bottom bottom
-
-# N3 holds PAY6 under PAY3 and PAY7 under PAY5, so that the gap between PAY3 and PAY4
-# opens into free rows below N2 instead of running through both rows
-place_row N3 {u_pay6} R0 $north_x $n3_bottom bottom
-place_row N3 {u_pay7} R0 [expr {$north_x + 2 * ($large_width + $gap)}] $n3_bottom bottom
+place_row N3 {u_pay6 u_pay7} R0 $north_x $n3_bottom bottom
 
 # South group: S1 at the edge, the south channel, S2 and S3 back to back
 set s1_bottom $core_bottom
@@ -112,6 +108,7 @@ proc block_row_gaps {wrappers} {
 }
 block_row_gaps {u_pay0 u_pay1 u_pay2}
 block_row_gaps {u_pay3 u_pay4 u_pay5}
+block_row_gaps {u_pay6 u_pay7}
 block_row_gaps {u_lst0 u_lst1 u_deg0 u_deg1}
 block_row_gaps {u_lst2 u_lst3 u_deg2 u_deg3}
 block_row_gaps {u_log0 u_log1}
