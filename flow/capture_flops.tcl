@@ -19,7 +19,6 @@ proc row_edge {y side row_origin row_height} {
 }
 
 set total 0
-set selects 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -59,68 +58,9 @@ foreach macro [$block getInsts] {
       }
     }
   }
-  # The BIST port's flops go with them, since they drive the macro's pins as well
-  foreach iterm [$macro getITerms] {
-    if {![regexp {^A_BIST_(ADDR|DIN|BM|WEN|MEN|REN|EN)} [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    if {[$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach other [[$iterm getNet] getITerms] {
-      set inst [$other getInst]
-      if {[[$inst getMaster] isSequential] && [[$other getMTerm] getName] eq "Q"} {
-        lappend flops $inst
-      }
-    }
-  }
   set flops [lsort -unique $flops]
   if {![llength $flops]} {
     continue
-  }
-
-  # Take in the request select in front of each flop: gates whose every load is already
-  # in the strip. Left outside, the select of a macro stood 800 um from its strip on run
-  # 32, so that each macro drew its own copy of a shared bus along the channel.
-  set members [dict create]
-  foreach flop $flops {
-    dict set members [$flop getName] 1
-  }
-  set frontier $flops
-  for {set level 0} {$level < $::env(CAPTURE_SELECT_DEPTH)} {incr level} {
-    set next {}
-    foreach inst $frontier {
-      foreach input [$inst getITerms] {
-        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
-          continue
-        }
-        if {[[$input getMTerm] getName] ne "D" && [[$inst getMaster] isSequential]} {
-          continue
-        }
-        foreach driver [[$input getNet] getITerms] {
-          set gate [$driver getInst]
-          if {![$driver isOutputSignal] || [[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} {
-            continue
-          }
-          if {[dict exists $members [$gate getName]]} {
-            continue
-          }
-          set inside 1
-          foreach load [[$driver getNet] getITerms] {
-            if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
-              set inside 0
-            }
-          }
-          if {$inside} {
-            dict set members [$gate getName] 1
-            lappend next $gate
-            lappend flops $gate
-            incr selects
-          }
-        }
-      }
-    }
-    set frontier $next
   }
 
   # Strip below the macro where its pins face south, above it where they face north
@@ -141,7 +81,7 @@ foreach macro [$block getInsts] {
   }
   incr total [llength $flops]
 }
-utl::info FLW 940 "Capture: $total cells kept in front of their macros' pins, $selects of them select gates."
+utl::info FLW 940 "Capture: $total flops kept in front of their macros' pins."
 
 # Keep the flops at the symbol ports in strips along the west and east edges, across the
 # band between the inner macro rows that holds the pins. An output flop placed among the

@@ -47,7 +47,6 @@ export POST_PDN_TCL = $(DESIGN_HOME)/flow/power_taps.tcl
 
 # Placement: port flops at the macro pins and at the symbol ports, the chains stitched
 # after the first pass, pins by side, reset trees, and timing repair after legalization
-export CAPTURE_SELECT_DEPTH = 2
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/flow/capture_flops.tcl
 export CAPTURE_STRIP_ROWS = 10
 export PORT_STRIP_WIDTH = 40
