@@ -287,6 +287,7 @@ proc slow_arrival {pin_name} {
 }
 estimate_parasitics -placement
 set advanced 0
+set fed {}
 dict for {name branch} $branches {
   lassign $branch macro top loads gx gy label before
   if {![dict exists $delays $name] || [dict get $delays $name] == 0} {
@@ -349,6 +350,7 @@ dict for {name branch} $branches {
   }
   $clock_iterm disconnect
   $clock_iterm connect $best
+  lappend fed $best
   incr advanced
   utl::info FLW 988 [format "Macro clocks: %-16s gate clocked %.3f ns earlier at the slow corner (chain %.3f ns)." \
     $name [expr {$gate_clock - $best_arrival}] [expr {$chain_end - $gate_out}]]
@@ -371,7 +373,24 @@ dict for {name branch} $branches {
     set leaf $above
   }
 }
-utl::info FLW 989 "Macro clocks: $advanced gates clocked earlier by their chains, $::macro_clock_clones repeaters copied for room."
+# Strengthen the repeaters above each moved gate. The tree sized them for the load they
+# had: on run 34 a buf_1 took three gates and their wire, 0.20 pF, and put 1.1 ns into the
+# degree macros' branches (port skew 1.28 ns in capture).
+set strengthened 0
+foreach net [lsort -unique $fed] {
+  while {1} {
+    set driver [net_driver_inst $net]
+    if {$driver eq "NULL" || ![is_clock_repeater $driver]} {
+      break
+    }
+    if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$driver getMaster] getName] match kind drive] && $drive < 8} {
+      $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
+      incr strengthened
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+utl::info FLW 989 "Macro clocks: $advanced gates clocked earlier by their chains, $::macro_clock_clones repeaters copied for room, $strengthened repeaters above them strengthened."
 estimate_parasitics -placement
 dict for {name branch} $branches {
   lassign $branch macro top loads gx gy label before
