@@ -393,3 +393,20 @@ same way. Its findings are the rows T1 to T8.
        in the gaps of the north rows and the south channel, is listed with
        three attempts.
      - the routed checks' overflow figure (runs 28 to 32)
+   * - T22
+     - The request selects in front of each macro's write registers are
+       placed near their sources, up to 800 um from the macro's strip, so
+       that every list macro draws its own copy of a write bus that the four
+       share along the south channel, and the payload macros' selects stand
+       behind the north rows. Global routing overflows by 13,468 tracks
+       (run 32).
+     - low
+     - Open. Holding the selects and the BIST port's registers in the
+       strips left 10,911 tracks and +0.318 ns of setup, but the sign-off's
+       clocks check failed on the degree macros' gated branches (port skew
+       1.28 ns, run 34), which a weak tree repeater had slowed. With that
+       repeater strengthened, one clock pin's slew still failed (203 ps at
+       the typical corner, run 41). Moving PAY7 under PAY5 as well left
+       10,108 tracks and +0.024 ns of setup (run 35). Neither was taken, and
+       the overflow stays listed.
+     - the routed checks' overflow figure; runs 34, 35 and 41

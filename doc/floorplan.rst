@@ -199,6 +199,10 @@ and 85% on Metal3 to Metal5 (``flow/global_route.tcl``, review T21). Against
 that capacity the global route still overflows in the gaps of the north rows,
 where the north channel's wires cross N2 and N3 to the centre band, and along
 the south channel in front of LST0 and LST1; every gcell edge there keeps free
-tracks, and detailed routing ends with no violation. The figure and the three
+tracks, and detailed routing ends with no violation. The figure and the
 attempts at it stand in ``signoff/pending``
-(``runs/14_pin_buffers_and_route_capacity.rst``).
+(``runs/14_pin_buffers_and_route_capacity.rst`` and
+``runs/15_strip_selects_and_north_rows.rst``). Holding each macro's request
+selects in its strip cut the overflow by about a fifth, but that layout
+missed the sign-off's clocks check, so the strips hold only the port
+registers.

@@ -327,3 +327,93 @@ router's capacity <14_pin_buffers_and_route_capacity.rst>`_.
      - 0
      - 3.279 (the sign-off's cell_area_um2)
      - `Pin buffers, the model comparison and the global router's capacity <14_pin_buffers_and_route_capacity.rst>`_
+   * - place-62j (run 33)
+     - as run 32, PAY7 under PAY5, in a scratch clone
+     - global route
+     - +0.195 (router, after the tree)
+     - not read
+     - +0.100 (router, after the tree)
+     - 13,525
+     - not run
+     - not measured
+     - `Strip selects and the north rows <15_strip_selects_and_north_rows.rst>`_
+   * - route-62k (run 34)
+     - as run 32, strip selects (0721c6b), in a scratch clone
+     - GDS, routed checks
+     - +0.345 (router, after the ECO)
+     - 0.0
+     - +0.150 (router, after the ECO)
+     - 10,911
+     - 0
+     - not measured
+     - `Strip selects and the north rows <15_strip_selects_and_north_rows.rst>`_
+   * - route-62l (run 35)
+     - as run 32, strip selects and PAY7 under PAY5, in a scratch clone
+     - GDS, routed checks, sign-off slack and electrical
+     - +0.024 (sign-off)
+     - 0.0
+     - +0.113 (sign-off, fast)
+     - 10,108
+     - 0
+     - not measured
+     - `Strip selects and the north rows <15_strip_selects_and_north_rows.rst>`_
+   * - place-62m (run 36)
+     - as run 35, north gaps 150 um
+     - global route
+     - +0.366 (router, after the tree)
+     - not read
+     - +0.099 (router, after the tree)
+     - 11,905 (40 edges short of free tracks)
+     - not run
+     - not measured
+     - `Strip selects and the north rows <15_strip_selects_and_north_rows.rst>`_
+   * - place-62n (run 37)
+     - as run 35, north gaps 170 um
+     - global route
+     - +0.634 (router, after the tree)
+     - not read
+     - +0.100 (router, after the tree)
+     - 8,769
+     - not run
+     - not measured
+     - `Strip selects and the north rows <15_strip_selects_and_north_rows.rst>`_
+   * - place-62o (run 38)
+     - as run 36, channels 135 um
+     - global route
+     - +0.065 (router, after the tree)
+     - not read
+     - +0.099 (router, after the tree)
+     - 13,617 (30 edges short of free tracks)
+     - not run
+     - not measured
+     - `Strip selects and the north rows <15_strip_selects_and_north_rows.rst>`_
+   * - route-62p (run 39)
+     - 0f26059, clean checkout
+     - GDS; whole sign-off stopped after eleven checks had passed
+     - not read
+     - not read
+     - not read
+     - 10,108
+     - 0
+     - not measured
+     - `Strip selects and the north rows <15_strip_selects_and_north_rows.rst>`_
+   * - route-62q (run 40)
+     - 772e5f0, clean checkout (the layout of run 34)
+     - GDS; whole sign-off stopped after twelve checks had passed
+     - +0.318 (sign-off, run 34)
+     - 0.0
+     - +0.101 (sign-off, fast, run 34)
+     - 10,911
+     - 0
+     - not measured
+     - `Strip selects and the north rows <15_strip_selects_and_north_rows.rst>`_
+   * - route-62r (run 41)
+     - 873447e with the change of 0721c6b, clean checkout
+     - GDS, whole sign-off: FAIL on one clock pin's slew; equivalence and hand-off pass
+     - +0.213 (sign-off)
+     - 0.0
+     - +0.057 (sign-off, fast)
+     - 11,641
+     - 0
+     - 3.271 (the sign-off's cell_area_um2)
+     - `Strip selects and the north rows <15_strip_selects_and_north_rows.rst>`_

@@ -28,6 +28,13 @@ hand-off models missed their comparison with flat timing, which release 1.1
 closes. The sign-off command `signoff` is the tool that this sign-off needs;
 the run table in [runs/README.rst](runs/README.rst) lists every run.
 
+Since release 1.1 the flow has changed in one place: the macro clock step
+gives the repeaters above each clock gate that it moves at least drive 8
+(commit 873447e). On release 1.1's flow it strengthens none (read on run
+32's clock tree and on a rebuild to the clock tree stage), so the current
+commit builds release 1.1's layout and the figures below hold for it
+([runs/15_strip_selects_and_north_rows.rst](runs/15_strip_selects_and_north_rows.rst)).
+
 **RTL freeze is declared at commit f187821** (134,935 cells, 30,470
 registers). Review row T4 (a first beat held through BIST) was fixed after
 freeze under the change rule; synthesis of the current RTL gives 134,936
@@ -60,8 +67,11 @@ cells (run 32).
   run 32 (38,537 at the 30% reserve on run 27), in the gaps of the north
   rows and along the channels; every gcell edge keeps free tracks and
   detailed routing ends with no violation. It stands in `signoff/pending`
-  with three attempts (runs 28 to 30); the ECO repairs on extracted wires,
-  not on global routes.
+  with four attempts (runs 28 to 30 and 33 to 41); the ECO repairs on
+  extracted wires, not on global routes. Holding each macro's request
+  selects in its strip took it to 10,911 and 11,641 tracks (runs 34 and 41),
+  but those layouts missed the sign-off's clocks check, so the strips keep
+  only their port registers (review T22).
 - The router's own reading after the ECO keeps +0.148 ns of hold at the
   fast corner against its 0.15 ns margin; the sign-off reads +0.109 ns.
 - The design review rows are listed with the run that covers each in
