@@ -22,9 +22,10 @@ are named by their ``+test=`` argument.
      - high
      - Half rows first, then unused rows up to capacity; the rest are kept in
        the ripple memory and refill rows that reduce to zero.
-     - model statistics of I (model README); bench ``core_rows`` with
+     - model statistics of I (model README), and bench ``core_rows`` with
        I = ``ELIM_COLS`` - 15 (25, the smallest that leaves a kept row; 49
-       exceeds 40 columns) and I = ``ELIM_COLS`` with a refill
+       exceeds 40 columns) and I = ``ELIM_COLS`` with a refill, both passed in
+       the bench check of run 32 (whole sign-off)
    * - R2
      - BIST or scan leaves the tuple tables holding test patterns, and every
        later block collapses to a few tuples.
@@ -32,13 +33,15 @@ are named by their ``+test=`` argument.
      - ``TABLES_VALID``, set by the host after loading, cleared by BIST start,
        test mode and core reset; ``in_ready`` stays low while it is clear.
      - bench ``bist``: load, decode, BIST, refused decode, reload, decode
+       (bench check of run 32)
    * - R3
      - A separate walk for each Half row costs 12 x 3,131 cycles and breaks the
        cycle budget.
      - medium
      - One walk a word position with twelve accumulators; m[j] is generated
        once a walk.
-     - model phase counts; bench ``workload`` figure decode_cycles
+     - model phase counts, and bench ``workload``, whose figure decode_cycles
+       reads 38,412 against at most 45,000 (run 32, whole sign-off)
    * - R4
      - A parameter write for the next block during output, or a register reset
        during a decode, changes the tuples of the block in flight.
@@ -46,37 +49,44 @@ are named by their ``+test=`` argument.
      - Block context copied at the first beat and used until the last output
        beat.
      - bench ``context``: next parameters committed during output, reg_rst_n
-       alone during back-substitution
+       alone during back-substitution (bench check of run 32)
    * - R5
      - At K = 400 with 1,000 symbols a wrapped payload slot overwrites row 0.
      - medium
      - Admission limits rows to 768 and list entries to 12,288; other symbols
        are dropped and counted.
-     - bench ``overflow``: K = 400 and K = 500 with 1,000 symbols
+     - bench ``overflow``: K = 400 and K = 500 with 1,000 symbols (bench check
+       of run 32)
    * - R6
      - A_DOUT's only arc starts at A_CLK, so a macro with A_BIST_CLK on its own
        gate is timed from the wrong pin in BIST.
      - medium
      - A_CLK and A_BIST_CLK of a macro on one gated net, opened for the unit or
        for BIST.
-     - floorplan check query on all 23 macros; bench ``bist``
+     - the floorplan check's query on all 23 macros (``make check-floorplan``,
+       in CI), bench ``bist`` (bench check of run 32), and BIST on the final
+       netlist (``make own-checks`` of run 32)
    * - R7
      - A chain passing between reg_clk and core_clk misses hold if the two are
        timed as asynchronous in shift.
      - medium
      - In shift and capture both clocks are one tester clock, timed together.
-     - shift and capture timing at sign-off (routed design)
+     - the sign-off's slack check in shift and capture at every corner, on the
+       routed design (run 32, whole sign-off, 99 of 99 items)
    * - R8
      - The first floorplan could not hold the small macros, PAY6-7 and the
        array in the centre band.
      - high
      - Three-row macro groups at north and south, a centre band for the array.
-     - floorplan script and region table against the placed density map
+     - floorplan script, and the region table against the placed density map of
+       the first 62% floorplan (run place-40), which was not measured again.
+       The 62% layout of run 32 routes with no router violation.
    * - R9
      - A 64-bit inactive-symbol store costs 4,096 flops that no region holds.
      - medium
      - 32-bit slices, eight passes.
-     - synthesis area by unit
+     - synthesis area by unit (``make synth``). The block synthesizes
+       to 134,936 cells (run 32, whole sign-off).
    * - R10
      - About 620 crossbar nets along the north channel fill 64 to 72% of its
        tracks.
@@ -84,20 +94,24 @@ are named by their ``+test=`` argument.
      - Long buses may run on Metal5 over the macro rows; Metal5 straps over a
        macro only where its supply pins need them.
      - global route after placement: Metal3 in both channels at 106 to 128%
-       at 62%; the design routes at 58% (run 04 and the routed runs)
+       at 62% (run place-40). The 62% outline routes from run 24 on, and run 32
+       ends detailed routing with no violation and 13,468 tracks of
+       global-route overflow (T21, T22).
    * - R11
      - Held by case analysis in every mode, the fall of scan_en to its
        flip-flops is never timed.
      - medium
      - scan_en is a timed input with its 40% budget in shift and capture.
-     - early sign-off run, port budget of scan_en
+     - the early sign-off in CI, and scan_en's port budget in the sign-off's
+       slack check in shift and capture (run 32, whole sign-off)
    * - R12
      - A VSS tap placed one strap pitch east of a VDD tap lands on the VDD
        strap.
      - low
      - Taps taken from the chip's TopMetal2 strap plan, each rail on its own
        strap.
-     - grid script and the power sources of the sign-off configuration
+     - grid script and the power sources of the sign-off configuration, and the
+       sign-off's grid and drop checks (run 32, whole sign-off)
    * - S1
      - A stuck-at fault on a macro's functional input (PAY3 data bit 17, say)
        is seen neither by the March, which uses the BIST port, nor by scan,
@@ -105,41 +119,49 @@ are named by their ``+test=`` argument.
      - high
      - After the March, BIST writes and reads patterns through the functional
        port, multiplexed ahead of the flops that drive its pins.
-     - BIST unit test with a fault on a functional data input; bench ``bist``
+     - bench ``bist`` (bench check of run 32), the second bench run
+       ``bist_faults`` (coverage and mutant checks of run 32), the BIST unit
+       test with a fault on a functional data input (``tests/unit``, outside
+       the sign-off), and BIST on the final netlist with stuck data, address
+       and mask pins in LOG0, DEG2 and DEG0, each reported at its expected
+       address (``make own-checks`` of run 32)
    * - S2
      - A block starting while the host is half-way through writing the next
        parameter set mixes old and new values.
      - high
      - ``COMMIT`` hands over the whole set and arms one block; ``in_ready``
        stays low at a block's start until a set waits.
-     - bench ``context`` and ``registers``
+     - bench ``context`` and ``registers`` (bench check of run 32)
    * - S3
      - A core reset during a table read can corrupt a tuple table while it
        stays marked valid.
      - high
      - A core reset clears ``TABLES_VALID``; the host reloads the tables.
-     - bench ``resets``
+     - bench ``resets`` (bench check of run 32)
    * - S4
      - After a core reset in mid-symbol, the stream stays misaligned and a cut
        block seems to continue into the next.
      - high
      - ``in_first`` and ``out_first``; after a core reset the intake discards
        beats until ``in_first``.
-     - bench ``resets`` and ``stream``
+     - bench ``resets`` and ``stream`` (bench check of run 32)
    * - S5
      - BIST started during a block overwrites its memories while the decoder
        goes on and sends wrong data with good status.
      - high
      - The core takes a BIST start only with no block in flight and blocks new
        input in the same cycle; otherwise the start is refused.
-     - bench ``registers``
+     - bench ``registers`` (bench check of run 32), and the second bench run
+       ``bist_race`` (coverage and mutant checks of run 32)
    * - S6
      - A synchronized release of tap_trst_n loses the first two TCK edges, so
        TMS = 0,1,1,0,0 after release does not reach Shift-IR.
      - medium
      - The TAP resets straight from tap_trst_n; its recovery check is excepted
        because TMS is high at release.
-     - bench ``registers``; TAP unit test
+     - bench ``registers`` (bench check of run 32), the sign-off's exceptions
+       check (run 32, whole sign-off), and the TAP unit test (``tests/unit``,
+       outside the sign-off)
 
 The changes made after the first layouts (the lower utilization, the
 intake's clock between blocks and the wider power straps) were reviewed in the
@@ -160,15 +182,15 @@ same way. Its findings are the rows T1 to T8.
        reaches the west edge, 700 um from the nearest feed point, only through
        the Metal1 rails.
      - high
-     - Open. On the routed layout of run 06 the sign-off's drop check reads
-       0.72% and 0.90% at the decode load and passes. The project's own grid
-       solve, which read 3.3% and 4.7% at 1.25 times that load, is retired,
-       and the drop is judged by the sign-off alone. Horizontal distribution
-       (Metal5 pairs, or longer macro straps) is the change in view if the
-       sign-off's check fails; a first attempt with Metal5 core straps left
-       rails unconnected.
-     - the sign-off's drop check, at a workload that ``make ir-drop`` holds
-       to the heavier of decode and BIST
+     - Closed. The project's own grid solve, which read 3.3% and 4.7% at 1.25
+       times the decode load, is retired, and the drop is judged by the
+       sign-off alone. With the 26 um straps in pairs from 28 um inside each
+       edge of the core (T14), its drop check reads VDD 0.593% and VSS 0.608%
+       at the decode load against 1.6% (run 32, whole sign-off), so no
+       horizontal distribution was needed. Run 06 had read 0.72% and 0.90%.
+     - the sign-off's drop check (run 32, whole sign-off), at the decode
+       workload, which ``make ir-drop`` confirms as the heavier load (82.416 mW
+       against 49.835 mW for BIST, ``make own-checks`` of run 32)
    * - T2
      - The starting utilization of 62% is replaced by 58%, leaving 0.03 mm2
        to the 7 mm2 die plan, and nothing checks the die area.
@@ -176,13 +198,15 @@ same way. Its findings are the rows T1 to T8.
      - Superseded by T13: the outline is 62% again. The floorplan check
        fails a die over 7 mm2, and the sign-off's outline goal one over
        6.7 mm2.
-     - ``make check-floorplan``
+     - ``make check-floorplan`` (in CI), and the sign-off's goals check, which
+       reads the die at 6,688,220 um2 (run 32, whole sign-off)
    * - T3
      - Clearing ``TABLES_VALID`` during intake drops ``in_ready`` and stalls
        the block in flight, although the interface says it completes.
      - medium
      - ``in_ready`` asks for valid tables only before a new block.
      - handshake bench run ``tables_cleared``, which fails on the earlier RTL
+       (coverage and mutant checks of run 32)
    * - T4
      - ``in_ready`` follows the BIST lock and ``TABLES_VALID`` one cycle late,
        so a first beat taken in the cycle BIST is decided, or one or two
@@ -195,33 +219,42 @@ same way. Its findings are the rows T1 to T8.
        block in flight from the cycle it is taken, so the start is refused and
        the block starts, and the block also starts if ``TABLES_VALID`` has
        been cleared since. The interface states both rules.
-     - second bench run ``bist_first_beat``, which fails on the earlier RTL;
-       the ``TABLES_VALID`` case is not yet covered by a bench run
+     - second bench run ``bist_first_beat``, which fails on the earlier RTL
+       (coverage and mutant checks of run 32). The ``TABLES_VALID`` case is
+       still covered by no bench run, so its coverage is open.
    * - T5
      - A beat offered right after the beat with ``in_last`` is taken while the
        block decodes.
      - low
      - ``in_ready`` falls in the cycle after the last beat is taken.
      - handshake bench run ``back_to_back``, which fails on the earlier RTL
+       (coverage and mutant checks of run 32)
    * - T6
      - The straps sat 13 um west of the feed points, since the grid tool
        places a strap's centre at its offset, and the documented and
        configured feed points were those of the old grid.
      - low
-     - Straps centred on the quarter points; feed points taken from the grid
-       step's report.
-     - grid script, floorplan document, sign-off power sources
+     - Feed points taken from the grid step's report, now that of run 24
+       at 62%. The straps centred on the quarter points were later replaced by
+       pairs at an even pitch from 28 um inside each edge of the core (T14).
+     - grid script, floorplan document, the sign-off's power sources, and its
+       grid and drop checks (run 32, whole sign-off)
    * - T7
      - The layout's constraints gave the scan ports 12.6 ns where capture
        allows 11.4 ns.
      - low
-     - 4.4 ns outside the block on the scan ports in the layout's constraints,
-       and 11.4 ns to and from reg_clk flops.
-     - layout constraints; sign-off slack in capture
+     - Superseded by T12. The layout's own constraint set was removed, and
+       every repair reads the five modes' constraints that the sign-off reads,
+       in which the scan ports take 40% of the tester clock in shift and
+       capture.
+     - the sign-off's slack check in shift and capture (run 32, whole sign-off)
    * - T8
      - Figures in the documents were those of the 62% floorplan.
      - low
-     - Documents corrected; the region table is marked as measured at 62%.
+     - Documents corrected. Since the return to 62% (T13) the README gives the
+       figures of run 32 and the floorplan document the outline of run 24, and
+       the region table is marked as measured on the first 62% floorplan
+       (run place-40).
      - README, floorplan document, run records
    * - T9
      - ``COMMIT`` takes any S >= 2, but a row's degree is held in 7 bits, so
@@ -232,8 +265,9 @@ same way. Its findings are the rows T1 to T8.
        3 ceil(K / S) + 1 <= 127 columns; the interface states the rule and
        its reason.
      - second bench run ``host_parameters`` (K = 86, S = 2 refused, no beat
-       taken) and the register unit test (K = 85, 86, 127, 631 refused at
-       the bound, 84, 126, 630 accepted); both fail on the earlier RTL
+       taken) in the coverage and mutant checks of run 32, and the register
+       unit test (K = 85, 86, 127, 631 refused at the bound, 84, 126, 630
+       accepted, outside the sign-off). Both fail on the earlier RTL.
    * - T10
      - A core reset clears the register bridge's acknowledge synchronizer at
        any time against reg_clk, so the bridge and the register file can
@@ -247,11 +281,12 @@ same way. Its findings are the rows T1 to T8.
        changed with it: a transfer that the core had carried out before the
        reset is acknowledged within three reg_clk cycles of the fall, and one
        it had not is carried out after the reset, once either way.
-     - crossings check; bench
-       ``reset_sweep`` in core mode at the minimum and at a ten-cycle reset,
-       and the register unit test's core-reset sweep, which fail on
-       hand-made faulty bridges (a write done twice, a late or false
-       acknowledge, a cut transfer never repeated)
+     - the crossings check (run 32, whole sign-off), bench ``reset_sweep`` in
+       core mode at the minimum and at a ten-cycle reset (bench check of
+       run 32), and the register unit test's core-reset sweep, outside the
+       sign-off. The bench run and the unit test fail on hand-made faulty
+       bridges (a write done twice, a late or false acknowledge, a cut transfer
+       never repeated).
    * - T11
      - ``request_held`` of the register side gates the core's access with no
        synchronizer, and a register reset clears it, the held address and
@@ -263,9 +298,10 @@ same way. Its findings are the rows T1 to T8.
        reset, loaded with the transfer, and the access is no longer gated by
        ``request_held``, so an access cut by a register reset takes effect
        whole or not at all.
-     - crossings check (held data listed as qualified by the request
-       synchronizer); bench ``reset_sweep`` in register mode and the
-       register unit test's register-reset sweep
+     - the crossings check, with the held data listed as qualified by the
+       request synchronizer (run 32, whole sign-off), bench ``reset_sweep`` in
+       register mode (bench check of run 32), and the register unit test's
+       register-reset sweep, outside the sign-off
    * - T12
      - In shift and capture the tester drives core_clk and reg_clk from one
        source, but the reg_clk tree had 0.67 ns of insertion delay against
@@ -279,18 +315,23 @@ same way. Its findings are the rows T1 to T8.
        every repair (placement, clock tree, ECO) times all five modes at both
        corners at once, so no hold buffer can break another mode's bound.
      - clock-tree stage report (reg_clk against its partners, hold buffer
-       count); the sign-off's slack check in every mode (run 10)
+       count), and the sign-off's slack check in every mode at every corner
+       (run 32, whole sign-off, 99 of 99 items). Run 11 was the first without
+       the -5.70 ns of run 07.
    * - T13
      - The outline of 58% (6.97 mm2) misses the specification's outline goal
        of 6.7 mm2; at 62% with the rows of run 07 the N2 row's 575 um of
        passages carry six macros' buses and global routing stops at 237%.
      - high
-     - Open. Three floorplans at 62% were tried: the rows of run 07, a
-       channel of its own for each north row, and PAY7 below a free east
-       slot of N2 and N3 (6,688,290 um2). None routed; the best overflowed
-       by 49,592 tracks after the clock tree. The block stays at 58%
-       (6,975,510 um2), and the goal is listed in ``signoff/pending``.
-     - ``runs/09_outline_62.rst``; runs 09, 10 and 11
+     - Closed. With the strip fences released (T18) the 62% outline routes with
+       no router violation (run 24), and releases 1.0 and 1.1 are built at 62%.
+       The die of run 32 is 2,947.52 um x 2,269.10 um, 6,688,220 um2, inside
+       the 6.7 mm2 goal (run 32, whole sign-off). The goal is no longer listed
+       in ``signoff/pending``. While the strips were fenced, three floorplans
+       at 62% overflowed, the best by 49,592 tracks after the clock tree
+       (run 10).
+     - the sign-off's goals check (run 32, whole sign-off), run 24, and the
+       earlier attempts in ``runs/09_outline_62.rst``
    * - T14
      - The westmost VSS strap of the quarter-centred TopMetal1 pattern came
        out as pieces beside the south rows, so the cells in the west margin
@@ -300,7 +341,8 @@ same way. Its findings are the rows T1 to T8.
      - The strap pairs start 28 um inside each edge of the core at an even
        pitch, so both nets have full-height straps at both ends; the feed
        points take the nearest strap of their net.
-     - the sign-off's drop check (run 10)
+     - the sign-off's drop check: VSS 0.66% on run 11, VDD 0.593% and VSS
+       0.608% on run 32 (whole sign-off)
    * - T15
      - The reset and scan-enable trees were drawn before global placement,
        from where their loads stood then. Placement moved the loads, and the
@@ -311,8 +353,9 @@ same way. Its findings are the rows T1 to T8.
      - The trees are drawn again from the legal placement, by halving the
        loads' spread into groups of eight, each buffer at the load nearest
        its group's centre and sized by the group's span.
-     - the sign-off's slack and electrical checks (run 16,
-       ``runs/11_trees_macro_clocks_routed_eco.rst``)
+     - the sign-off's slack and electrical checks (run 32, whole sign-off, 99
+       of 99 and 46 of 46 items), and the change's record
+       ``runs/11_trees_macro_clocks_routed_eco.rst``
    * - T16
      - Each SRAM asks 0.36 to 0.41 ns of hold at its data, mask and address
        pins at the fast corner, against about 0.15 ns of clock-to-output of
@@ -326,8 +369,10 @@ same way. Its findings are the rows T1 to T8.
        driving the macro are clocked at least 0.4 ns after it at the fast
        corner. The read path gains the same time. Every register on a
        macro's gated clock, and the gate, stand in the macro's strip.
-     - the flow's macro clock report and hold buffer count; the sign-off's
-       slack and clocks checks; the project's macro clock check (run 16)
+     - the flow's macro clock report and hold buffer count (1,523 at the clock
+       tree on run 32), the sign-off's slack and clocks checks (run 32, whole
+       sign-off), and the project's macro clock check (``make own-checks`` of
+       run 32)
    * - T17
      - The flow timed wires with via cuts of 2 ohms, where the kit's LEF and
        the sign-off take 20, and before routing by fitted wire values that
@@ -339,8 +384,10 @@ same way. Its findings are the rows T1 to T8.
        time wires as the extraction rules forecast them at the slow corner's
        capacitance, and the ECO extracts every net exactly at that
        capacitance.
-     - the sign-off's slack and electrical checks (run 23,
-       ``runs/12_extraction_and_strip_fences.rst``)
+     - the sign-off's slack and electrical checks, first passed on run 23
+       (``runs/12_extraction_and_strip_fences.rst``). After the ECO of run 32
+       the router reads +0.306 ns of setup and the sign-off +0.344 ns (whole
+       sign-off).
    * - T18
      - The capture strips were fenced, and legalization evicted every other
        cell from them, in some cases past the next macro row. Tree leaves,
@@ -350,7 +397,9 @@ same way. Its findings are the rows T1 to T8.
      - The strips hold their registers through global placement only. Their
        fences are released before legalization, which then moves each cell
        locally.
-     - the sign-off's electrical, slack and clocks checks (runs 20 and 23)
+     - the sign-off's electrical, slack and clocks checks (run 32, whole
+       sign-off). Clock slew, which failed on run 17 at evicted registers,
+       passed from run 23 on.
    * - T19
      - The chains that clock each macro's strip registers after the macro
        (T16) also put those registers after the rest of core_clk's
@@ -364,8 +413,9 @@ same way. Its findings are the rows T1 to T8.
        ahead of them. A gate takes only a net below the fanout limit of 8,
        or else a sibling net with room or a copy of the net's repeater
        (run 28 had loaded one net with 13 pins).
-     - the sign-off's clocks and slack checks (runs 26 and 27); its
-       electrical and clocks checks (run 32)
+     - the sign-off's clocks and slack checks (runs 26 and 27), and its clocks,
+       slack and electrical checks on release 1.1, with port skew in capture
+       at 0.375 ns against 0.6 ns and no fanout miss (run 32, whole sign-off)
    * - T20
      - Placement put the port buffers among their logic, up to 880 um from
        the pins, and scan_en had none, since it is held by case analysis in
@@ -374,12 +424,12 @@ same way. Its findings are the rows T1 to T8.
        read scan_en's setup 0.38 ns and its hold 0.24 ns away from flat
        timing (run 27).
      - medium
-     - Each signal pin but the clocks' gets a buffer beside it after
-       placement, so that a pin's net is a few um long and the buffer drives
-       the wire inside the block. Input pins then load a driver with at most
-       0.058 pF.
-     - the hand-off's model comparison and the sign-off's slack and
-       electrical checks (runs 28 and 32)
+     - Each signal pin but the clocks' gets a buffer beside it after placement,
+       so that a pin's net is a few um long and the buffer drives the wire
+       inside the block. Input pins then load a driver with at most 0.054 pF
+       (run 32, against 0.058 pF on run 28).
+     - the hand-off's model comparison, with all 4,242 port slacks within
+       100 ps, and the sign-off's slack and electrical checks (runs 28 and 32)
    * - T21
      - Global routing overflowed by 38,537 tracks at a 30% reserve on every
        layer, while detailed routing filled the same gcells to a median of
@@ -387,12 +437,13 @@ same way. Its findings are the rows T1 to T8.
        reserve did not describe what detailed routing can use where no pins
        are (run 27).
      - low
-     - Placement keeps the 30% reserve, so that it spreads cells where
-       routing would be tight; global routing keeps 30% on Metal2, where the
-       pins are reached, and 15% on Metal3 to Metal5. The remaining overflow,
-       in the gaps of the north rows and the south channel, is listed with
-       three attempts.
-     - the routed checks' overflow figure (runs 28 to 32)
+     - Placement keeps the 30% reserve, so that it spreads cells where routing
+       would be tight. Global routing keeps 30% on Metal2, where the pins are
+       reached, and 15% on Metal3 to Metal5. The remaining overflow, in the
+       gaps of the north rows and along the south and north channels, is listed
+       in ``signoff/pending`` with four attempts. It is not a sign-off item.
+     - the routed checks' overflow figure, 13,468 tracks on run 32 (runs 28
+       to 32)
    * - T22
      - The request selects in front of each macro's write registers are
        placed near their sources, up to 800 um from the macro's strip, so
@@ -401,12 +452,17 @@ same way. Its findings are the rows T1 to T8.
        behind the north rows. Global routing overflows by 13,468 tracks
        (run 32).
      - low
-     - Open. Holding the selects and the BIST port's registers in the
-       strips left 10,911 tracks and +0.318 ns of setup, but the sign-off's
-       clocks check failed on the degree macros' gated branches (port skew
-       1.28 ns, run 34), which a weak tree repeater had slowed. With that
-       repeater strengthened, one clock pin's slew still failed (203 ps at
-       the typical corner, run 41). Moving PAY7 under PAY5 as well left
-       10,108 tracks and +0.024 ns of setup (run 35). Neither was taken, and
-       the overflow stays listed.
-     - the routed checks' overflow figure; runs 34, 35 and 41
+     - Open as a listed overflow, not as a sign-off item. Holding the selects
+       and the BIST port's registers in the strips left 10,911 tracks and
+       +0.318 ns of setup (run 34), but the sign-off's clocks check failed on
+       the degree macros' gated branches (port skew 1.28 ns), which a weak tree
+       repeater had slowed. The flow now strengthens such repeaters, which
+       changes nothing on release 1.1's layout. With them the strip-select
+       layout still missed one clock pin's slew (203 ps at the typical corner,
+       run 41), and the flow has no step that splits that leaf. That miss
+       belongs to the strip-select layout, which was not released, and release
+       1.1 reads 77 ps (run 32). Moving PAY7 under PAY5 as well left
+       10,108 tracks and +0.024 ns of setup (run 35). Neither change was taken,
+       and the 13,468 tracks of run 32 stay listed.
+     - the routed checks' overflow figure (run 32), and runs 34, 35 and 41
+       (``runs/15_strip_selects_and_north_rows.rst``)
