@@ -358,17 +358,18 @@ Units
      - re-encoding and the output skid buffer; shares the tuple generator
    * - decoder core
      - ``fec_core``
-     - phase sequencer, memory request multiplexers, unit clock gates
+     - phase sequencer, memory request multiplexers, unit and control clock
+       gates
    * - register file
      - ``reg_file``, ``reg_bridge``, ``core_regs``
      - ``reg_clk`` registers, the request and acknowledge crossing, core
-       registers
+       registers and their clock gate
    * - TAP
      - ``tap_ctrl``
      - IEEE 1149.1 controller on ``tap_tck``
    * - memory BIST
      - ``bist_ctrl``, ``bist_collar``
-     - one controller, one collar a macro
+     - one controller and its clock gate, one collar a macro
    * - memories
      - ``sram_512x64``, ``sram_256x32``
      - macro, its clock gate, input and capture flops
@@ -406,17 +407,84 @@ whose data is held stable while the request is high, and single control bits
 cross through two-flop synchronizers. Each crossing's delay is bounded in the
 constraints to one period of the faster clock.
 
-Each unit's clock is gated near the root by a clock-gate cell whose enable
-comes from a flop, so an idle unit's whole tree stops. Between blocks only the
-intake's pin registers, its four-beat skid buffer and ``in_ready`` stay on
-the free clock. The rest of the intake and the tuple generator run only while
-a beat waits in the skid buffer or a block is in flight. A beat that arrives
-opens the intake's gate for the next cycle, which is the cycle in which it
-reaches the head of the skid buffer, so the cycle count is unchanged.
+Clock gating
+~~~~~~~~~~~~
 
-Each macro has its own gate, opened by its memory group's enable or by BIST,
-and its A_CLK and A_BIST_CLK share that gated net. The gates' test enable is
-``scan_en``.
+The decoder spends most of its life between blocks with its clocks running,
+so every ``core_clk`` register that has no work between blocks sits behind a
+clock gate. Gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate``
+wrapper, and each test enable is ``scan_en``, so that shift passes through
+every gate. The nine gates in the table below are placed beside the
+``core_clk`` root, so that a closed gate stops its whole tree, and each takes
+its enable straight from a flop on the free clock. A macro's gate stays at its
+macro, fed from high in the tree, and its enable is the OR of its memory
+group's enable and its BIST group select.
+
+Between blocks only these ``core_clk`` registers stay on the free clock:
+
+- the intake's pin registers, ``in_ready``, ``last_seen`` and the skid
+  buffer's pointers and count,
+- the gates' enable flops, the phase sequencer's state (``phase``,
+  ``block_busy``, ``first_seen``, ``count_start``) and the memory and unit
+  enable pipeline, which see a first beat or a parameter set being taken,
+- the register file's synchronizers, ``tap_request_seen``, the bridge's
+  request edge detector, ``access`` and acknowledge, the BIST arbitration
+  (``bist_state``, ``bist_lock``, ``bist_start``, ``bist_done``,
+  ``bist_refused``), ``TABLES_VALID``, ``set_waiting`` and the table-write
+  clock enable with its hold count,
+- the core reset synchronizer.
+
+The ``reg_clk`` and ``tap_tck`` domains run free, as the register port and
+the TAP must answer at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable flop
+     - clocks
+     - open at the edges after
+   * - ``u_fec_core.u_intake_gate``, ``u_peel_gate``, ``u_array_gate``,
+       ``u_payload_gate``, ``u_output_gate``
+     - ``intake_clk_en`` to ``output_clk_en``
+     - each decoder unit, the intake's gate also the tuple generator
+     - the unit's phases and eight cycles more, for the intake also a
+       waiting beat
+   * - ``u_fec_core.u_control_gate``
+     - ``control_clk_en``, from the first beat at the pins, ``first_seen``
+       and ``block_busy``
+     - the cycle counter, the result registers, the launch registers and
+       unit start pulses
+     - a first beat is taken, until the edge after the block ends
+   * - ``u_fec_core.u_intake.u_skid_gate``
+     - ``pin_valid``
+     - the skid buffer's four entries
+     - a beat sits in the pin registers, which is the cycle it is written
+       into the skid buffer
+   * - ``u_regs_gate``
+     - ``regs_clk_en``, from the synchronized request, ``access``, the read
+       strobe, ``block_busy`` and ``bist_lock``
+     - the core registers' parameter set, result copies, read data, table
+       write pipeline and BIST failure summary, and the bridge's read hold
+     - a register access is served, a block runs and the edge after it
+       ends, BIST holds the lock
+   * - ``u_bist_gate``
+     - ``bist_lock``
+     - the BIST controller and every collar's failure registers
+     - a BIST start is requested, until the edge after BIST ends or is
+       refused
+
+Each enable is open in the cycle before every edge at which its registers
+can change, so no cycle is spent and every register reads as before at the
+ports. The cycle counter is the one register that is loaded differently. The
+control gate is still closed at the edge that takes a first beat, so the
+counter is loaded with 1 at the next edge (``count_start``), where it used to
+be cleared at the first beat and counted up from there. The enable flops sit
+at the leaves of the free tree and their gates at the root, so an enable path
+has the period less the insertion delay, about 5 ns. Between blocks the gated
+registers and their trees are stopped, about 1,000 registers, which brings the
+idle standard-cell power under 6% of the decode's, measured by ``make power``
+on the final layout.
 
 .. list-table::
    :header-rows: 1
