@@ -466,3 +466,105 @@ same way. Its findings are the rows T1 to T8.
        and the 13,468 tracks of run 32 stay listed.
      - the routed checks' overflow figure (run 32), and runs 34, 35 and 41
        (``runs/15_strip_selects_and_north_rows.rst``)
+
+The clock-gating plan for idle power (the control, skid, core-register and
+BIST gates in the specification's clock gating section) was reviewed before
+its RTL was written, by working each gate's registers cycle by cycle through
+the RTL of release 1.1. Its findings are the rows G1 to G10. The plan's text
+in the specification is the one revised after this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The flow's gate step moves only gates named like
+       ``u_fec_core.u_*_gate``, so the skid, register and BIST gates would be
+       left where placement puts them, with the free trunk running to them in
+       idle, and no error.
+     - medium
+     - The step lists the nine root gates by name and stops when one is
+       missing. The specification says that a macro gate stays at its macro.
+     - the gate step's log of every layout run, and the idle power by
+       instance (``make power-breakdown``)
+   * - G2
+     - The control gate must pass the edge after a first beat, so its enable
+       must come from the first beat at the pins. An enable from what the
+       intake sees, or from the set being taken, loses one or two counts, and
+       the existing bench accepts CYCLES within 8 cycles. Clearing the counter
+       at a block's end would also leave it unset after scan without a core
+       reset.
+     - medium
+     - ``control_clk_en`` takes the first beat at the pins, and the counter
+       is loaded with 1 at the gate's first open edge (``count_start``), so it
+       sets itself up at every block.
+     - bench ``cycles_exact`` (new), which holds CYCLES exactly
+   * - G3
+     - The result copies in the core registers load at the edge after a block
+       ends. An enable that follows ``block_busy``'s new value would leave
+       RESULT, DROPPED, RECEIVED and CYCLES at the previous block's values,
+       which status polling during the end hides.
+     - medium
+     - ``regs_clk_en`` is a flop loaded from ``block_busy`` before the edge,
+       so it is still open at that edge.
+     - bench ``results_quiet`` (new), which reads the results once after a
+       quiet wait
+   * - G4
+     - The plan said every gate takes its enable from a free flop, which is
+       not so for the macro gates (group enable OR BIST group select, the
+       select now from the BIST gate's flops).
+     - low
+     - Text corrected. The macro gates are unchanged, and their select flops
+       change only while the BIST gate is open.
+     - benches ``bist`` and ``registers``, and ``bist_faults``
+   * - G5
+     - The free list left out ``last_seen``, ``tap_request_seen``, the bridge's
+       ``access`` and the core reset synchronizer. Behind the skid gate,
+       ``last_seen`` would never clear and no later block would be taken.
+     - low
+     - The list names them, and none of them is gated.
+     - bench ``back_to_back`` and ``bist_first_beat``
+   * - G6
+     - The intake's 80 pin data and ID registers stay free, although a gate
+       opened by a copy of ``in_ready`` would be exact.
+     - low
+     - Not taken. The specification keeps the pin registers on the free
+       clock, and between blocks ``in_ready`` is high while a set waits, so
+       such a gate saves nothing in the idle window of the workload.
+     - not applicable
+   * - G7
+     - The ``reg_clk`` and ``tap_tck`` domains stay free with no reason
+       given, and after the change they are the largest idle load.
+     - low
+     - The reason is given in the specification: the register port and the
+       TAP must answer at any time. Their share is reported by the idle
+       breakdown.
+     - the idle power by instance (``make power-breakdown``)
+   * - G8
+     - The table-write clock enable keeps TUP0 and TUP1 and their registers
+       clocked whenever TABLES_VALID is clear and nothing runs, which a
+       table write does not need.
+     - low
+     - Not changed. The tables are valid in the idle window, so this costs
+       nothing there, and the term stays until a reason to change it is
+       measured.
+     - not applicable
+   * - G9
+     - The enable flops sit at the leaves and the gates at the root, so an
+       enable path has the period less the insertion delay, and
+       ``bist_lock`` also drives the intake and the arbitration.
+     - low
+     - The budget, about 5 ns, is stated in the specification, and the
+       sign-off times every gate's enable in every mode.
+     - the sign-off's slack check of the release layout
+   * - G10
+     - The plan said gating changes no register at any edge, which the
+       counter contradicts, and it gave no target.
+     - low
+     - Text corrected, and the target (idle under 6% of decode) stated.
+     - the power check on the release layout (``make power``)
