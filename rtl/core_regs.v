@@ -3,9 +3,11 @@ module core_regs #(
   parameter MACROS = 23
 ) (
   input                    clk,
+  input                    data_clk,
   input                    rst_n,
 
   // register bus from the bridge
+  input                    bus_request,
   input                    bus_valid,
   input      [11:0]        bus_addr,
   input                    bus_we,
@@ -57,7 +59,10 @@ module core_regs #(
   output reg [1:0]         table_en,
   output reg [7:0]         table_addr,
   output reg [31:0]        table_wdata,
-  output reg               table_clk_en
+  output reg               table_clk_en,
+
+  // clock enable of the data registers
+  output reg               regs_clk_en
 );
 
   localparam [11:0] ADDR_CONTROL   = 12'h001;
@@ -130,7 +135,7 @@ module core_regs #(
   // Hold the waiting set. A commit in the cycle a block takes the old set arms the next block.
   reg param_error;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       set_k  <= 10'd0;
       set_s  <= 10'd0;
@@ -158,7 +163,7 @@ module core_regs #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       param_error <= 1'b0;
     end else if (commit) begin
@@ -221,7 +226,7 @@ module core_regs #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_failed <= 1'b0;
     end else begin
@@ -245,17 +250,23 @@ module core_regs #(
   wire       tables_idle = ~tables_valid & ~block_busy & ~bist_lock;
   reg  [2:0] table_hold;
 
+  always @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_en    <= 2'b00;
+      table_addr  <= 8'd0;
+      table_wdata <= 32'd0;
+    end else begin
+      table_en    <= {2{table_write}} & {bus_addr[9], bus_addr[8]};
+      table_addr  <= table_write ? bus_addr[7:0] : 8'd0;
+      table_wdata <= table_write ? bus_wdata : 32'd0;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_en     <= 2'b00;
-      table_addr   <= 8'd0;
-      table_wdata  <= 32'd0;
       table_hold   <= 3'd0;
       table_clk_en <= 1'b0;
     end else begin
-      table_en     <= {2{table_write}} & {bus_addr[9], bus_addr[8]};
-      table_addr   <= table_write ? bus_addr[7:0] : 8'd0;
-      table_wdata  <= table_write ? bus_wdata : 32'd0;
       table_hold   <= table_write ? 3'd7 : (table_hold != 3'd0 ? table_hold - 3'd1 : 3'd0);
       table_clk_en <= tables_idle | table_write | (table_hold != 3'd0);
     end
@@ -268,7 +279,7 @@ module core_regs #(
   reg [15:0] last_received;
   reg [31:0] last_cycles;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_code     <= 4'd0;
       last_inactive <= 7'd0;
@@ -312,7 +323,7 @@ module core_regs #(
     endcase
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_rvalid <= 1'b0;
       bus_rdata  <= 32'd0;
@@ -321,6 +332,15 @@ module core_regs #(
       if (bus_valid) begin
         bus_rdata <= bus_we ? 32'd0 : read_value;
       end
+    end
+  end
+
+  // Open the data registers' clock while an access is served, a block runs or BIST holds the lock
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      regs_clk_en <= 1'b0;
+    end else begin
+      regs_clk_en <= bus_request | bus_valid | bus_rvalid | block_busy | bist_lock;
     end
   end
 

@@ -113,6 +113,8 @@ module elmali_fec #(
   );
 
   // Cross to the core clock
+  wire        regs_clk;
+  wire        bus_request;
   wire        bus_valid;
   wire [11:0] bus_addr;
   wire        bus_we;
@@ -122,24 +124,26 @@ module elmali_fec #(
   wire [31:0] bus_rdata;
 
   reg_bridge u_reg_bridge (
-    .reg_clk    (reg_clk),
-    .reg_rst_n  (reg_rst_sync_n),
-    .start      (bridge_start),
-    .addr       (bridge_addr),
-    .we         (bridge_we),
-    .wdata      (bridge_wdata),
-    .params     ({param_j, param_lp, param_l, param_h, param_s, param_k}),
-    .done       (bridge_done),
-    .rdata      (bridge_rdata),
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_sync_n),
-    .bus_valid  (bus_valid),
-    .bus_addr   (bus_addr),
-    .bus_we     (bus_we),
-    .bus_wdata  (bus_wdata),
-    .bus_params (bus_params),
-    .bus_rvalid (bus_rvalid),
-    .bus_rdata  (bus_rdata)
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_sync_n),
+    .start         (bridge_start),
+    .addr          (bridge_addr),
+    .we            (bridge_we),
+    .wdata         (bridge_wdata),
+    .params        ({param_j, param_lp, param_l, param_h, param_s, param_k}),
+    .done          (bridge_done),
+    .rdata         (bridge_rdata),
+    .core_clk      (core_clk),
+    .core_hold_clk (regs_clk),
+    .core_rst_n    (core_rst_sync_n),
+    .bus_request   (bus_request),
+    .bus_valid     (bus_valid),
+    .bus_addr      (bus_addr),
+    .bus_we        (bus_we),
+    .bus_wdata     (bus_wdata),
+    .bus_params    (bus_params),
+    .bus_rvalid    (bus_rvalid),
+    .bus_rdata     (bus_rdata)
   );
 
   // Core registers
@@ -177,12 +181,15 @@ module elmali_fec #(
   wire [7:0]         table_addr;
   wire [31:0]        table_wdata;
   wire               table_clk_en;
+  wire               regs_clk_en;
 
   core_regs #(
     .MACROS (MACROS)
   ) u_core_regs (
     .clk               (core_clk),
+    .data_clk          (regs_clk),
     .rst_n             (core_rst_sync_n),
+    .bus_request       (bus_request),
     .bus_valid         (bus_valid),
     .bus_addr          (bus_addr),
     .bus_we            (bus_we),
@@ -224,7 +231,16 @@ module elmali_fec #(
     .table_en          (table_en),
     .table_addr        (table_addr),
     .table_wdata       (table_wdata),
-    .table_clk_en      (table_clk_en)
+    .table_clk_en      (table_clk_en),
+    .regs_clk_en       (regs_clk_en)
+  );
+
+  // Clock the core registers' data only while they can change
+  clock_gate u_regs_gate (
+    .clk         (core_clk),
+    .enable      (regs_clk_en),
+    .test_enable (scan_en),
+    .gated_clk   (regs_clk)
   );
 
   // TAP
@@ -247,14 +263,22 @@ module elmali_fec #(
     .bist_fail_addr (bist_fail_addr)
   );
 
-  // BIST controller
+  // BIST controller and collar results, clocked while BIST holds the lock
+  wire        bist_clk;
   wire [2:0]  bist_group;
   wire        bist_clear;
   wire [14:0] bist_op;
   wire [12:0] bist_compare;
 
+  clock_gate u_bist_gate (
+    .clk         (core_clk),
+    .enable      (bist_lock),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
   bist_ctrl u_bist_ctrl (
-    .clk      (core_clk),
+    .clk      (bist_clk),
     .rst_n    (core_rst_sync_n),
     .start    (bist_start),
     .busy     (bist_mode),
@@ -404,6 +428,7 @@ module elmali_fec #(
     .GROUP (0)
   ) u_pay0 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (pay_clk_en),
@@ -428,6 +453,7 @@ module elmali_fec #(
     .GROUP (0)
   ) u_pay1 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (pay_clk_en),
@@ -452,6 +478,7 @@ module elmali_fec #(
     .GROUP (0)
   ) u_pay2 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (pay_clk_en),
@@ -476,6 +503,7 @@ module elmali_fec #(
     .GROUP (1)
   ) u_pay3 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (pay_clk_en),
@@ -500,6 +528,7 @@ module elmali_fec #(
     .GROUP (1)
   ) u_pay4 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (pay_clk_en),
@@ -524,6 +553,7 @@ module elmali_fec #(
     .GROUP (1)
   ) u_pay5 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (pay_clk_en),
@@ -548,6 +578,7 @@ module elmali_fec #(
     .GROUP (2)
   ) u_pay6 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (pay_clk_en),
@@ -572,6 +603,7 @@ module elmali_fec #(
     .GROUP (2)
   ) u_pay7 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (pay_clk_en),
@@ -596,6 +628,7 @@ module elmali_fec #(
     .GROUP (0)
   ) u_lst0 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (lst_clk_en),
@@ -620,6 +653,7 @@ module elmali_fec #(
     .GROUP (0)
   ) u_lst1 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (lst_clk_en),
@@ -644,6 +678,7 @@ module elmali_fec #(
     .GROUP (1)
   ) u_lst2 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (lst_clk_en),
@@ -668,6 +703,7 @@ module elmali_fec #(
     .GROUP (1)
   ) u_lst3 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (lst_clk_en),
@@ -692,6 +728,7 @@ module elmali_fec #(
     .GROUP (2)
   ) u_log0 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (log_clk_en),
@@ -716,6 +753,7 @@ module elmali_fec #(
     .GROUP (2)
   ) u_log1 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (log_clk_en),
@@ -740,6 +778,7 @@ module elmali_fec #(
     .GROUP (0)
   ) u_deg0 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (deg_clk_en),
@@ -764,6 +803,7 @@ module elmali_fec #(
     .GROUP (0)
   ) u_deg1 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (deg_clk_en),
@@ -788,6 +828,7 @@ module elmali_fec #(
     .GROUP (1)
   ) u_deg2 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (deg_clk_en),
@@ -812,6 +853,7 @@ module elmali_fec #(
     .GROUP (1)
   ) u_deg3 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (deg_clk_en),
@@ -836,6 +878,7 @@ module elmali_fec #(
     .GROUP (2)
   ) u_col0 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (col_clk_en),
@@ -860,6 +903,7 @@ module elmali_fec #(
     .GROUP (2)
   ) u_col1 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (col_clk_en),
@@ -884,6 +928,7 @@ module elmali_fec #(
     .GROUP (0)
   ) u_rip (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (rip_clk_en),
@@ -908,6 +953,7 @@ module elmali_fec #(
     .GROUP (1)
   ) u_tup0 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (tup_clk_en | table_clk_en),
@@ -932,6 +978,7 @@ module elmali_fec #(
     .GROUP (2)
   ) u_tup1 (
     .clk               (core_clk),
+    .bist_clk          (bist_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .clk_en            (tup_clk_en | table_clk_en),

@@ -239,6 +239,7 @@ module fec_core #(
     .listen_clk      (core_clk),
     .clock_on        (intake_clk_en),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .beats_pending   (intake_beats_pending),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
@@ -750,26 +751,150 @@ module fec_core #(
     end
   endfunction
 
-  // Finish the block, with or without a decode
-  task finish_block;
-    input [3:0] code;
-    begin
-      block_busy <= 1'b0;
-      phase <= PHASE_IDLE;
-      launching <= 1'b0;
-      result_valid <= 1'b1;
-      result_code <= code;
-      result_inactive <= inactive_count;
-      result_dropped <= dropped_count;
-      result_received <= received_count;
-      result_cycles <= cycle_count + 32'd1;
-    end
-  endtask
+  // Next phase, block end and unit launch
+  reg  [3:0] phase_next;
+  reg        block_end;
+  reg  [3:0] end_code;
+  reg        launch_now;
+
+  always @(*) begin
+    phase_next = phase;
+    block_end  = 1'b0;
+    end_code   = RESULT_DECODED;
+    launch_now = 1'b0;
+
+    case (phase)
+      PHASE_IDLE: begin
+        if (set_taken)
+          phase_next = PHASE_INTAKE;
+      end
+
+      PHASE_INTAKE: begin
+        if (intake_done) begin
+          phase_next = PHASE_LISTS;
+          launch_now = 1'b1;
+        end else if (intake_constraints) begin
+          phase_next = PHASE_CONSTRAINTS;
+        end
+      end
+
+      PHASE_CONSTRAINTS: begin
+        if (intake_done) begin
+          phase_next = PHASE_LISTS;
+          launch_now = 1'b1;
+        end
+      end
+
+      // the failure flag holds until the next peel, so it is read with done only
+      PHASE_LISTS: begin
+        if (peel_done & peel_failed) begin
+          block_end = 1'b1;
+          end_code  = RESULT_TOO_MANY_INACTIVE;
+        end else if (peel_done) begin
+          phase_next = PHASE_FORWARD;
+          launch_now = 1'b1;
+        end else if (peel_lists_done & ~launching) begin
+          phase_next = PHASE_PEELING;
+        end
+      end
+
+      PHASE_PEELING: begin
+        if (peel_done & peel_failed) begin
+          block_end = 1'b1;
+          end_code  = RESULT_TOO_MANY_INACTIVE;
+        end else if (peel_done) begin
+          phase_next = PHASE_FORWARD;
+          launch_now = 1'b1;
+        end
+      end
+
+      PHASE_FORWARD: begin
+        if (forward_done) begin
+          phase_next = PHASE_ASSEMBLY;
+          launch_now = 1'b1;
+        end
+      end
+
+      PHASE_ASSEMBLY: begin
+        if (assembly_done) begin
+          phase_next = PHASE_ELIMINATION;
+          launch_now = 1'b1;
+        end
+      end
+
+      PHASE_ELIMINATION: begin
+        if (elimination_done) begin
+          if (rank_deficient) begin
+            block_end = 1'b1;
+            end_code  = RESULT_RANK_DEFICIENT;
+          end else begin
+            phase_next = PHASE_BACKSUB;
+            launch_now = 1'b1;
+          end
+        end
+      end
+
+      PHASE_BACKSUB: begin
+        if (backsub_done) begin
+          phase_next = PHASE_OUTPUT;
+          launch_now = 1'b1;
+        end
+      end
+
+      PHASE_OUTPUT: begin
+        if (last_beat)
+          block_end = 1'b1;
+      end
+
+      default: begin
+        phase_next = PHASE_IDLE;
+      end
+    endcase
+
+    if (block_end)
+      phase_next = PHASE_IDLE;
+  end
+
+  // Sequencer state on the free clock, which sees a first beat and a set being taken
+  reg  control_clk_en;
+  reg  count_start;
+  wire control_clk;
 
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_busy <= 1'b0;
       phase <= PHASE_IDLE;
+      first_seen <= 1'b0;
+      control_clk_en <= 1'b0;
+      count_start <= 1'b0;
+    end else begin
+      phase <= phase_next;
+
+      if (block_end)
+        block_busy <= 1'b0;
+      else if ((phase == PHASE_IDLE) & set_taken)
+        block_busy <= 1'b1;
+
+      if ((phase == PHASE_IDLE) & set_taken)
+        first_seen <= 1'b0;
+      else if (first_beat & ~first_seen)
+        first_seen <= 1'b1;
+
+      control_clk_en <= first_beat | first_seen | block_busy;
+      count_start <= first_beat & ~first_seen;
+    end
+  end
+
+  // Counter, launch and results, clocked from a first beat until the cycle after the block ends
+  clock_gate u_control_gate (
+    .clk         (core_clk),
+    .enable      (control_clk_en),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
       launch_phase <= PHASE_IDLE;
       launch_wait <= 2'd0;
       launching <= 1'b0;
@@ -785,7 +910,6 @@ module fec_core #(
       result_dropped <= 16'd0;
       result_received <= 16'd0;
       result_cycles <= 32'd0;
-      first_seen <= 1'b0;
       cycle_count <= 32'd0;
     end else begin
       result_valid <= 1'b0;
@@ -796,10 +920,10 @@ module fec_core #(
       backsub_start <= 1'b0;
       output_start <= 1'b0;
 
-      // count from the first accepted beat of the block
-      if (first_beat & ~first_seen) begin
-        first_seen <= 1'b1;
-        cycle_count <= 32'd0;
+      // Count from the first accepted beat of the block. The gate is closed on that beat, so the count
+      // starts at 1 on the next edge, which the gate passes.
+      if (count_start) begin
+        cycle_count <= 32'd1;
       end else if (first_seen | block_busy) begin
         cycle_count <= cycle_count + 32'd1;
       end
@@ -822,109 +946,21 @@ module fec_core #(
         end
       end
 
-      case (phase)
-        PHASE_IDLE: begin
-          if (set_taken) begin
-            block_busy <= 1'b1;
-            first_seen <= 1'b0;
-            phase <= PHASE_INTAKE;
-          end
-        end
+      if (launch_now) begin
+        launch_phase <= phase_next;
+        launch_wait <= 2'd1;
+        launching <= 1'b1;
+      end
 
-        PHASE_INTAKE: begin
-          if (intake_done) begin
-            phase <= PHASE_LISTS;
-            launch_phase <= PHASE_LISTS;
-            launch_wait <= 2'd1;
-            launching <= 1'b1;
-          end else if (intake_constraints) begin
-            phase <= PHASE_CONSTRAINTS;
-          end
-        end
-
-        PHASE_CONSTRAINTS: begin
-          if (intake_done) begin
-            phase <= PHASE_LISTS;
-            launch_phase <= PHASE_LISTS;
-            launch_wait <= 2'd1;
-            launching <= 1'b1;
-          end
-        end
-
-        // the failure flag holds until the next peel, so it is read with done only
-        PHASE_LISTS: begin
-          if (peel_done & peel_failed) begin
-            finish_block(RESULT_TOO_MANY_INACTIVE);
-          end else if (peel_done) begin
-            phase <= PHASE_FORWARD;
-            launch_phase <= PHASE_FORWARD;
-            launch_wait <= 2'd1;
-            launching <= 1'b1;
-          end else if (peel_lists_done & ~launching) begin
-            phase <= PHASE_PEELING;
-          end
-        end
-
-        PHASE_PEELING: begin
-          if (peel_done & peel_failed) begin
-            finish_block(RESULT_TOO_MANY_INACTIVE);
-          end else if (peel_done) begin
-            phase <= PHASE_FORWARD;
-            launch_phase <= PHASE_FORWARD;
-            launch_wait <= 2'd1;
-            launching <= 1'b1;
-          end
-        end
-
-        PHASE_FORWARD: begin
-          if (forward_done) begin
-            phase <= PHASE_ASSEMBLY;
-            launch_phase <= PHASE_ASSEMBLY;
-            launch_wait <= 2'd1;
-            launching <= 1'b1;
-          end
-        end
-
-        PHASE_ASSEMBLY: begin
-          if (assembly_done) begin
-            phase <= PHASE_ELIMINATION;
-            launch_phase <= PHASE_ELIMINATION;
-            launch_wait <= 2'd1;
-            launching <= 1'b1;
-          end
-        end
-
-        PHASE_ELIMINATION: begin
-          if (elimination_done) begin
-            if (rank_deficient) begin
-              finish_block(RESULT_RANK_DEFICIENT);
-            end else begin
-              phase <= PHASE_BACKSUB;
-              launch_phase <= PHASE_BACKSUB;
-              launch_wait <= 2'd1;
-              launching <= 1'b1;
-            end
-          end
-        end
-
-        PHASE_BACKSUB: begin
-          if (backsub_done) begin
-            phase <= PHASE_OUTPUT;
-            launch_phase <= PHASE_OUTPUT;
-            launch_wait <= 2'd1;
-            launching <= 1'b1;
-          end
-        end
-
-        PHASE_OUTPUT: begin
-          if (last_beat)
-            finish_block(RESULT_DECODED);
-        end
-
-        default: begin
-          phase <= PHASE_IDLE;
-        end
-      endcase
+      if (block_end) begin
+        launching <= 1'b0;
+        result_valid <= 1'b1;
+        result_code <= end_code;
+        result_inactive <= inactive_count;
+        result_dropped <= dropped_count;
+        result_received <= received_count;
+        result_cycles <= cycle_count + 32'd1;
+      end
     end
   end
 

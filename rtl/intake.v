@@ -4,6 +4,7 @@ module intake (
   input              listen_clk,
   input              clock_on,
   input              rst_n,
+  input              scan_en,
   output             beats_pending,
 
   // symbol input pins
@@ -96,18 +97,35 @@ module intake (
   reg [15:0] pin_id;
   reg        pin_first;
   reg        pin_last;
+  reg        pin_open;
+  wire       pin_clk;
 
-  // The pins, the skid buffer and in_ready run on the free clock, so that the unit's own
-  // clock can stop while no beat is waiting. A pop counts only in a cycle that clocks the unit.
+  // The pins' valid flag, the skid buffer's pointers and in_ready run on the free clock, so that the
+  // unit's own clock can stop while no beat is waiting. A pop counts only in a cycle that clocks the unit.
   always @(posedge listen_clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= in_valid && in_ready;
+    end
+  end
+
+  // Clock the pin data only while in_ready is high. pin_open is a copy of in_ready, so that the
+  // port's own register drives no gate.
+  clock_gate u_pin_gate (
+    .clk         (listen_clk),
+    .enable      (pin_open),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always @(posedge pin_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pin_data  <= 64'd0;
       pin_id    <= 16'd0;
       pin_first <= 1'b0;
       pin_last  <= 1'b0;
     end else begin
-      pin_valid <= in_valid && in_ready;
       if (in_valid && in_ready) begin
         pin_data  <= in_data;
         pin_id    <= in_id;
@@ -133,20 +151,36 @@ module intake (
 
   assign beats_pending = pin_valid || head_valid;
 
-  always @(posedge listen_clk or negedge rst_n) begin
+  // Clock the entries only in the cycle that writes one
+  wire skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (listen_clk),
+    .enable      (pin_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always @(posedge skid_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_entry[0] <= 82'd0;
       skid_entry[1] <= 82'd0;
       skid_entry[2] <= 82'd0;
       skid_entry[3] <= 82'd0;
-      skid_write    <= 2'd0;
-      skid_read     <= 2'd0;
-      skid_count    <= 3'd0;
     end else begin
-      if (pin_valid) begin
+      if (pin_valid)
         skid_entry[skid_write] <= {pin_last, pin_first, pin_id, pin_data};
-        skid_write             <= skid_write + 2'd1;
-      end
+    end
+  end
+
+  always @(posedge listen_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_write <= 2'd0;
+      skid_read  <= 2'd0;
+      skid_count <= 3'd0;
+    end else begin
+      if (pin_valid)
+        skid_write <= skid_write + 2'd1;
       if (head_taken)
         skid_read <= skid_read + 2'd1;
       skid_count <= skid_count + {2'd0, pin_valid} - {2'd0, head_taken};
@@ -177,9 +211,11 @@ module intake (
   always @(posedge listen_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready  <= 1'b0;
+      pin_open  <= 1'b0;
       last_seen <= 1'b0;
     end else begin
       in_ready <= ready_next;
+      pin_open <= ready_next;
       if (pin_valid && pin_last)
         last_seen <= 1'b1;
       else if (head_taken && head_last)

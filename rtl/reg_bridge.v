@@ -13,7 +13,9 @@ module reg_bridge (
 
   // core side
   input             core_clk,
+  input             core_hold_clk,
   input             core_rst_n,
+  output            bus_request,
   output            bus_valid,
   output     [11:0] bus_addr,
   output            bus_we,
@@ -102,12 +104,13 @@ module reg_bridge (
 
   // The read data is held in registers that no reset clears, so that a core reset cannot change it while the
   // register side takes it
-  always @(posedge core_clk) begin
+  always @(posedge core_hold_clk) begin
     if (bus_rvalid) begin
       core_hold <= bus_rdata;
     end
   end
 
+  assign bus_request = request_sync;
   assign bus_valid  = access;
   assign bus_addr   = addr;
   assign bus_we     = we;

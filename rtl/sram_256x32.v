@@ -3,6 +3,7 @@ module sram_256x32 #(
   parameter GROUP = 0
 ) (
   input          clk,
+  input          bist_clk,
   input          rst_n,
   input          scan_en,
   input          clk_en,
@@ -55,7 +56,7 @@ module sram_256x32 #(
     .ADDR_WIDTH (8),
     .DATA_WIDTH (32)
   ) u_collar (
-    .clk          (clk),
+    .clk          (bist_clk),
     .gated_clk    (gated_clk),
     .rst_n        (rst_n),
     .select       (bist_select),
