@@ -488,7 +488,7 @@ in the specification is the one revised after this review.
        left where placement puts them, with the free trunk running to them in
        idle, and no error.
      - medium
-     - The step lists the nine root gates by name and stops when one is
+     - The step lists the ten root gates by name and stops when one is
        missing. The specification says that a macro gate stays at its macro.
      - the gate step's log of every layout run, and the idle power by
        instance (``make power-breakdown``)
@@ -533,10 +533,12 @@ in the specification is the one revised after this review.
      - The intake's 80 pin data and ID registers stay free, although a gate
        opened by a copy of ``in_ready`` would be exact.
      - low
-     - Not taken. The specification keeps the pin registers on the free
-       clock, and between blocks ``in_ready`` is high while a set waits, so
-       such a gate saves nothing in the idle window of the workload.
-     - not applicable
+     - Taken. ``u_pin_gate`` is opened by ``pin_open``, a copy of
+       ``in_ready`` with the same input, so the port's register drives no
+       gate. ``in_ready`` is low throughout the workload's idle window, as no
+       set waits there (release 1.1's idle activity), so the 82 pin registers
+       stop.
+     - bench ``stream`` and ``back_to_back``, and ``skid_bursts`` (new)
    * - G7
      - The ``reg_clk`` and ``tap_tck`` domains stay free with no reason
        given, and after the change they are the largest idle load.

@@ -414,7 +414,7 @@ The decoder spends most of its life between blocks with its clocks running,
 so every ``core_clk`` register that has no work between blocks sits behind a
 clock gate. Gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate``
 wrapper, and each test enable is ``scan_en``, so that shift passes through
-every gate. The nine gates in the table below are placed beside the
+every gate. The ten gates in the table below are placed beside the
 ``core_clk`` root, so that a closed gate stops its whole tree, and each takes
 its enable straight from a flop on the free clock. A macro's gate stays at its
 macro, fed from high in the tree, and its enable is the OR of its memory
@@ -422,8 +422,8 @@ group's enable and its BIST group select.
 
 Between blocks only these ``core_clk`` registers stay on the free clock:
 
-- the intake's pin registers, ``in_ready``, ``last_seen`` and the skid
-  buffer's pointers and count,
+- the intake's ``pin_valid``, ``in_ready`` with its copy ``pin_open``,
+  ``last_seen`` and the skid buffer's pointers and count,
 - the gates' enable flops, the phase sequencer's state (``phase``,
   ``block_busy``, ``first_seen``, ``count_start``) and the memory and unit
   enable pipeline, which see a first beat or a parameter set being taken,
@@ -456,6 +456,10 @@ the TAP must answer at any time.
      - the cycle counter, the result registers, the launch registers and
        unit start pulses
      - a first beat is taken, until the edge after the block ends
+   * - ``u_fec_core.u_intake.u_pin_gate``
+     - ``pin_open``, a copy of ``in_ready``
+     - the intake's pin data, ID, first and last registers
+     - ``in_ready`` is high, which is the only time they load
    * - ``u_fec_core.u_intake.u_skid_gate``
      - ``pin_valid``
      - the skid buffer's four entries
