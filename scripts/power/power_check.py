@@ -48,6 +48,9 @@ def main():
     parser.add_argument("--idle", required=True, help="folder of the idle window")
     parser.add_argument("--bist", required=True, help="folder of the BIST window")
     parser.add_argument("--idle-limit-pct", type=float, default=15.0)
+    parser.add_argument("--idle-target-pct", type=float, help="release target for the idle share, below the limit")
+    parser.add_argument("--busy-cell-limit-mw", type=float, help="decode standard-cell power of the previous release")
+    parser.add_argument("--pending", help="list of open items; a missed target named there is reported, not failed")
     parser.add_argument("--min-annotated-pct", type=float, default=90.0)
     parser.add_argument("--heavier", action="store_true", help="print the heavier of decode and BIST and stop")
     args = parser.parse_args()
@@ -94,12 +97,40 @@ def main():
           f"(decode {busy['Cells']:.3f} mW, BIST {bist['Cells']:.3f} mW)")
     print(f"FIGURE heavier_load {label[load]}")
 
+    # Read the open items
+    pending = set()
+    if args.pending:
+        try:
+            with open(args.pending) as stream:
+                pending = {line.split()[0] for line in stream if line.strip() and not line.startswith("#")}
+        except OSError as error:
+            fail(f"unreadable pending list {args.pending}: {error}")
+
     # Judge the targets
     misses = []
     if not annotation_ok:
         misses.append(f"a window has fewer than {args.min_annotated_pct:.0f}% of register outputs annotated")
     if idle_pct > args.idle_limit_pct:
         misses.append(f"idle standard-cell power is {idle_pct:.1f}% of decode, over {args.idle_limit_pct:.0f}%")
+    if args.idle_target_pct is not None:
+        verdict = "met" if idle_pct <= args.idle_target_pct else "missed"
+        print(f"power_check: idle target {args.idle_target_pct:.1f}% of decode {verdict} at {idle_pct:.2f}%")
+        if verdict == "missed":
+            if "idle_power_target" in pending:
+                print("power_check: the idle target is listed as idle_power_target in the pending list")
+            else:
+                misses.append(f"idle standard-cell power is {idle_pct:.2f}% of decode, over the target of "
+                              f"{args.idle_target_pct:.1f}%, and not listed as idle_power_target")
+    if args.busy_cell_limit_mw is not None:
+        verdict = "met" if busy["Cells"] <= args.busy_cell_limit_mw else "missed"
+        print(f"power_check: decode standard-cell power {busy['Cells']:.3f} mW against "
+              f"{args.busy_cell_limit_mw:.3f} mW {verdict}")
+        if verdict == "missed":
+            if "decode_power_limit" in pending:
+                print("power_check: the decode limit is listed as decode_power_limit in the pending list")
+            else:
+                misses.append(f"decode standard-cell power is {busy['Cells']:.3f} mW, over "
+                              f"{args.busy_cell_limit_mw:.3f} mW, and not listed as decode_power_limit")
     for miss in misses:
         print(f"power_check: {miss}")
     print("POWER FAIL" if misses else "POWER PASS")
