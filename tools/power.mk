@@ -1,6 +1,6 @@
 # Power and IR workload recipes
 
-.PHONY: power power-selftest ir-drop ir-drop-selftest
+.PHONY: power power-selftest power-breakdown ir-drop ir-drop-selftest
 
 ODB ?= $(FLOW_RESULTS)/3_place.odb
 POWER_DIR = build/power
@@ -86,16 +86,32 @@ $(POWER_DIR)/%/power.json: $(POWER_DIR)/%/activity.saif $(wildcard constraints/*
 	mv $@.part $@
 	grep -E "^power: register|^Total|^Macro" $(POWER_DIR)/$*/power.log
 
-# Idle against decode, decode against BIST
+# A window's power by instance, summed by unit, clock, tree level and gate
+$(POWER_DIR)/%/breakdown.txt: $(POWER_DIR)/%/activity.saif $(POWER_DIR)/%/power.json scripts/power/instance_power.tcl \
+  scripts/power/clock_walk.tcl scripts/power/idle_breakdown.py
+	$(POWER_ENV) SDC_FILE=$(POWER_SDC_$*) SAIF_FILE=$< INSTANCE_FILE=$(POWER_DIR)/$*/instances.tsv \
+	  WALK_FILE=$(POWER_DIR)/$*/clock_walk.tsv $(LAYOUT_TOOL) -threads $(POWER_THREADS) -exit \
+	  scripts/power/instance_power.tcl > $(POWER_DIR)/$*/instances.log 2>&1 || (tail -20 $(POWER_DIR)/$*/instances.log; exit 1)
+	python3 scripts/power/idle_breakdown.py --power $(POWER_DIR)/$*/instances.tsv --walk $(POWER_DIR)/$*/clock_walk.tsv \
+	  --label $* > $@.part
+	mv $@.part $@
+	cat $@
+
+power-breakdown: $(POWER_DIR)/idle/breakdown.txt
+
+# Idle against decode, decode against BIST. Release 1.2 targets half of release 1.1's idle share and
+# no more decode power than release 1.1's 62.384 mW of standard cells.
 POWER_WINDOWS = busy idle bist
+POWER_TARGETS = --idle-target-pct 6 --busy-cell-limit-mw 62.384 --pending signoff/pending
 
 power: $(foreach w,$(POWER_WINDOWS),$(POWER_DIR)/$(w)/power.json)
 	python3 scripts/power/power_check.py --busy $(POWER_DIR)/busy --idle $(POWER_DIR)/idle --bist $(POWER_DIR)/bist \
-	  --idle-limit-pct 15 --min-annotated-pct 90 > $(POWER_DIR)/power.txt; \
+	  --idle-limit-pct 15 --min-annotated-pct 90 $(POWER_TARGETS) > $(POWER_DIR)/power.txt; \
 	status=$$?; cat $(POWER_DIR)/power.txt; exit $$status
 
-# The idle window given as decode and decode as idle, and a decode window whose registers are
-# nearly all without activity, must each fail the power check
+# The idle window given as decode and decode as idle, a decode window whose registers are nearly
+# all without activity, and targets that the windows miss with no pending row, must each fail the
+# power check
 POWER_SELFTEST_DIR = $(POWER_DIR)/power_selftest
 
 power-selftest:
@@ -109,13 +125,16 @@ power-selftest:
 	sed -E 's/register outputs annotated [0-9]+ of/register outputs annotated 100 of/' $(POWER_DIR)/busy/power.log \
 	  > $(POWER_SELFTEST_DIR)/unannotated/power.log
 	status=0; \
-	for case in swapped unannotated; do \
+	for case in swapped unannotated idle_target decode_limit; do \
+	  busy=$(POWER_DIR)/busy; idle=$(POWER_DIR)/idle; targets="--pending /dev/null"; \
 	  if [ $$case = swapped ]; then busy=$(POWER_DIR)/idle; idle=$(POWER_DIR)/busy; \
-	  else busy=$(POWER_SELFTEST_DIR)/unannotated; idle=$(POWER_DIR)/idle; fi; \
+	  elif [ $$case = unannotated ]; then busy=$(POWER_SELFTEST_DIR)/unannotated; \
+	  elif [ $$case = idle_target ]; then targets="--idle-target-pct 0.1 --pending /dev/null"; \
+	  else targets="--busy-cell-limit-mw 1 --pending /dev/null"; fi; \
 	  python3 scripts/power/power_check.py --busy $$busy --idle $$idle --bist $(POWER_DIR)/bist \
-	    --idle-limit-pct 15 --min-annotated-pct 90 > $(POWER_SELFTEST_DIR)/$$case.txt; \
+	    --idle-limit-pct 15 --min-annotated-pct 90 $$targets > $(POWER_SELFTEST_DIR)/$$case.txt; \
 	  judged=$$?; \
-	  grep "^power_check: [ai]" $(POWER_SELFTEST_DIR)/$$case.txt; \
+	  grep "^power_check: [aid]" $(POWER_SELFTEST_DIR)/$$case.txt; \
 	  if [ $$judged -ne 0 ] && grep -q "^POWER FAIL" $(POWER_SELFTEST_DIR)/$$case.txt; then \
 	    echo "power-selftest: PASS, the $$case case fails as it must"; \
 	  else \
