@@ -124,6 +124,18 @@ module sram_256x32 #(
 
   assign rdata = rdata_q;
 
+  // Copy BIST mode beside the macro, so that the BIST port's enables come from a flop near it and
+  // not across the die from the controller
+  reg mode_here;
+
+  always @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_here <= 1'b0;
+    end else begin
+      mode_here <= bist_mode;
+    end
+  end
+
   // Hold both enables off during scan shift, and the BIST port off outside BIST mode
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (gated_clk),
@@ -136,8 +148,8 @@ module sram_256x32 #(
     .A_DOUT      (dout),
     .A_BM        (bm_q),
     .A_BIST_CLK  (gated_clk),
-    .A_BIST_EN   (port_en & bist_mode),
-    .A_BIST_MEN  (port_men & bist_mode & ~scan_en),
+    .A_BIST_EN   (port_en & mode_here),
+    .A_BIST_MEN  (port_men & mode_here & ~scan_en),
     .A_BIST_WEN  (port_wen),
     .A_BIST_REN  (port_ren),
     .A_BIST_ADDR (port_addr),
