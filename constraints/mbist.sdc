@@ -8,8 +8,10 @@ set_case_analysis 0 [get_pins u_test_mode.u_buffer/X]
 # Hold scan shift off, as the tester never raises scan_en during BIST
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold the BIST controller's mode flop on, so that the collars drive the macros' BIST ports
+# Hold the BIST controller's mode flop and its copies at the macros on, so that the collars
+# drive the macros' BIST ports
 set_case_analysis 1 [get_pins {u_bist_ctrl.mode_q*/Q}]
+set_case_analysis 1 [get_pins {u_*.mode_here*/Q}]
 
 source constraints/io_electrical.sdc
 source constraints/io_ports.sdc
