@@ -48,3 +48,153 @@ Of the survivors on the default draw, one in the elimination array's row
 select needs a block with as many symbols as source symbols and at least 32
 inactive columns, which no case has yet; the others change no port
 behaviour that the interface allows, as far as the analysis went.
+
+Survivors of release 1.1
+------------------------
+
+The mutant check of the signed-off release (default draw) caught 28 of 30
+and 18 of 20. Each of its four survivors was traced to what it changes in
+the design as the mutant check builds it: the front end's netlist, with the
+one-hot multiplexer of each case expanded into a tree for simulation and
+proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it changes
+     - answer
+   * - 9, ``rtl/tap_ctrl.v:96``, Update-DR case item 8 becomes 9
+     - nothing: state 8 then takes the default arm, which is the same, and
+       state 9 matches two items, of which the tree takes Select-IR-Scan's
+     - proof ``tap-update-dr``, and the TAP walk bench
+   * - 19, ``rtl/mod_reduce.v:54``, stage 7's ``select_q`` never reset
+     - nothing: the select loads stage 6's, held at 0 in reset, and differs
+       only while the reset is low, when stage 8 is held in reset too
+     - proof ``mod-reduce-reset``
+   * - 95, ``rtl/bist_collar.v:100``, PAY6's ``func_en`` stuck at 1
+     - extra functional reads of PAY6 while its group is under BIST
+     - lockstep runs ``pay6-func-en``
+   * - 105, ``rtl/payload_engine.v:277``, ``log_issued < peel_count``
+       stuck at 1
+     - extra reads of the peel-order log past the peel count
+     - lockstep runs ``log-want``
+
+TAP walk
+~~~~~~~~
+
+The new bench ``tb/elmali_fec_tap_walk_tb.sv`` (extra bench, run
+``test=walk``, 0.46 s) and its netlist twin ``tb/netlist/tap_walk_tb.sv``
+(run by ``make tap-sim`` after ``tap_tb``) share ``tb/netlist/tap_walk.svh``.
+It holds a model of the controller written from IEEE 1149.1, the TAP
+controller state diagram, with the IDCODE and one-bit registers. For each of
+the 32 transitions it resets the TAP, takes the shortest path to the state,
+applies TMS and then one of three probes, which between them tell every pair
+of states apart: straight to Shift-DR, straight to Shift-IR, and TMS 1 then
+to Shift-DR, each shifting 40 bits. TDO is compared with the model in every
+Shift-DR and Shift-IR cycle (3,960 bits). Run-Test/Idle, Update-DR and
+Update-IR differ only in what they update, so Update-DR is also identified
+by its effect: ``MBIST_CTRL`` updated with 1 through Exit1-DR and through
+Pause-DR and Exit2-DR starts BIST, and with 0 it does not.
+
+The walk fails on all 128 single-bit changes of the 32 next-state values of
+a copy of the controller, and on survivor 9 written in Verilog, where the
+first matching item wins and Select-IR-Scan behaves as Update-DR::
+
+   bench: MISMATCH Test-Logic-Reset, TMS 0, to Run-Test/Idle, probe 1: TDO 0 in Shift-IR, expected 1
+
+It cannot catch survivor 9 as the mutant check builds it, which changes no
+next state; the mutant run below shows the walk passing with it
+(``mutants/runs/9.log``: ``BENCH PASS``). On the final netlist of release
+1.1, ``make tap-sim`` gave ``tap-sim: PASS (6 s)`` and ``tap-walk-sim: PASS
+(7 s)``; with ``tap_tdi`` tied to 0 both failed, ``tap_tb`` with ``tap:
+MISMATCH IDCODE: data register of -1 bits, expected 32`` and the walk with
+1,906 mismatches, and make exited with status 2.
+
+Proofs
+~~~~~~
+
+``make -C tests/proofs`` reads the module with the front end, makes the
+mutant copy from that netlist (``tests/proofs/mutate.py``), pairs every
+signal with its namesake and proves the pairs (``tests/proofs/``). The TAP
+proof expands the case into a tree first, as the mutant check does.
+
+::
+
+   tap-update-dr: PASS, 828 are proven and 0 are unproven
+   mod-reduce-reset: PASS, 3441 are proven and 0 are unproven
+   selftest: PASS, the TAP proof fails with the Exit1-DR case item moved
+   selftest: PASS, the remainder proof fails with stage 7's select stuck at 1
+
+In the remainder proof, stage 7's select and the logic of stage 8 that reads
+it are left unpaired, since they differ while the reset is low. A first
+version paired them and passed with the select stuck at 1 as well, because
+a pair that is not proven is still assumed by the others; the self-test
+caught that. The reset is sampled at the clock in the proof, as in the
+mutant check's simulation. The proof covers the pipeline alone, and the
+tuple generator reads its remainder and tag only with ``out_valid``.
+
+Lockstep runs
+~~~~~~~~~~~~~
+
+Survivors 95 and 105 change macro pins, not outputs, so they were answered
+by simulation, not proof. ``make -C tests/lockstep`` binds an output trace
+into the block (``tests/lockstep/port_trace.sv``), runs the runs that reach
+the fault once clean and once with the fault forced on the net, and compares
+every output at every edge of every clock.
+
+* PAY6's collar asking in every BIST cycle: outside the March elements the
+  extra requests are reads of the last operation's address, since
+  ``op_write`` holds a read between operations, and during them the macro
+  takes its BIST port. The bench runs ``bist``, ``bist_faults``,
+  ``bist_race``, ``bist_first_beat`` and ``tap_paths`` gave equal outputs;
+  in ``bist`` PAY6 took 13,456 functional reads in place of 2,111.
+* The log reader past the peel count: it takes a log bank only when no
+  other request does, its words land behind the last entry, and entries are
+  taken only below the peel count. The eight decode runs gave equal
+  outputs; in ``workload`` the reader was granted 2,016 times in place of
+  1,980.
+* Self-test: PAY6's ``func_en`` stuck at 0 changed the outputs of 4 of the 5
+  runs (``lockstep: PASS, pay6_func_en_stuck_0 changes the outputs in 4
+  runs, as it should``).
+
+These runs cover what the benches do, not every input, so survivors 95 and
+105 stay survivors of the mutant check.
+
+Mutant runs with the walk
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only bench,coverage,mutants -j 3`` on copies of the working
+tree of that time, with the walk bench added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - working tree
+     - all mutants (bar 26 of 30)
+     - control mutants (bar 14 of 20)
+     - survivors
+   * - 1550ac7, default draw
+     - 28 of 30
+     - 18 of 20
+     - 9, 19, 95, 105, the four above
+   * - 3f05616 (RTL of 9fed94c, clock gates), ``--seed 2``
+     - 26 of 30
+     - 19 of 20
+     - 0, 10, 15, 18, 93
+
+By the design's own bench alone, which is what binds at a release, the
+default draw gave 90.0% and 85.0%, and the second draw 83.3% and 85.0%: the
+walk is an extra bench and does not count there. The survivors of the
+second draw have not been analysed:
+
+* 0, ``rtl/intake.v:405``: ``list_room[9]`` stuck at 0 when a block starts;
+* 10, ``rtl/sram_256x32.v:117``: DEG2's ``rdata_q`` never reset;
+* 15, ``rtl/output_unit.v:70``: ``~nb_first`` stuck at 0 in ``nb_ready``;
+* 18, ``rtl/tuple_gen.v:276``: ``nb_column`` never reset;
+* 93, ``rtl/payload_engine.v:944``: ``items_out == 5'd0`` stuck at 1 in
+  ``gather_idle``.
+
+Not run: the walk on a netlist of the clock-gated RTL (the final netlist of
+release 1.1 was used). The proofs and lockstep runs were made on the RTL of
+9fed94c, where the four survivors' lines are unchanged.
