@@ -88,6 +88,19 @@ top = "elmali_fec_handshake_tb"
 files = ["tb/elmali_fec_monitor.sv", "tb/elmali_fec_handshake_tb.sv"]
 plusargs = ["+test=tables_cleared", "+test=back_to_back"]
 
+[[extra_bench]]
+top = "elmali_fec_tap_walk_tb"
+files = ["tb/elmali_fec_tap_walk_tb.sv"]
+plusargs = ["+test=walk"]
+
+# Behaviour across idle periods, which the clock gates between blocks must keep: exact CYCLES,
+# results read once after a quiet wait, registers and BIST across long gaps, beats in bursts
+[[extra_bench]]
+top = "elmali_fec_idle_tb"
+files = ["tb/elmali_fec_monitor.sv", "tb/elmali_fec_idle_tb.sv"]
+plusargs = ["+test=cycles_exact", "+test=results_quiet", "+test=idle_registers", "+test=idle_bist",
+            "+test=skid_bursts"]
+
 # Production-test checks, each on a final netlist with one planted fault. The netlist copy in
 # the run's build is changed in place, so the command reads it at its usual path.
 [[fault]]
