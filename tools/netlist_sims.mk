@@ -103,10 +103,16 @@ scan-capture:
 	$(NETLIST_RUN) scan-capture capture $(CAPTURE_DIR)/netlist.log -- $(NETLIST_SIM) +incdir+$(CAPTURE_DIR) $(NETLIST) \
 	  $(CAPTURE_BENCH) +expected=$(CAPTURE_DIR)/expected.txt
 
-# IDCODE, BYPASS, SCAN_MODE and the BIST instructions after tap_trst_n
+# IDCODE, BYPASS, SCAN_MODE and the BIST instructions after tap_trst_n, then every transition of
+# the controller. Both benches run even when the first fails, and each reports its own result.
 tap-sim:
 	$(call netlist_need_file,tap-sim,$(NETLIST))
-	$(NETLIST_RUN) tap-sim tap $(NETLIST_SIMS)/tap.log -- $(NETLIST_SIM) $(NETLIST) tb/netlist/tap_tb.sv --top tap_tb
+	status=0; \
+	$(NETLIST_RUN) tap-sim tap $(NETLIST_SIMS)/tap.log -- $(NETLIST_SIM) $(NETLIST) tb/netlist/tap_tb.sv --top tap_tb \
+	  || status=1; \
+	$(NETLIST_RUN) tap-walk-sim tap-walk $(NETLIST_SIMS)/tap_walk.log -- $(NETLIST_SIM) $(NETLIST) \
+	  tb/netlist/tap_walk_tb.sv --top tap_walk_tb || status=1; \
+	exit $$status
 
 # Each bench must fail on a faulty copy of the netlist or a wrong expectation, and the scan
 # and BIST benches must still pass with every other clock pin six buffers late. The BIST bench
