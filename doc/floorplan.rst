@@ -47,9 +47,9 @@ array, the intake and register file at the west end with the tuple tables and
 the ripple memory, and the output unit at the east end. Densities are the
 placed cell area over the free area of each region, read from the placed
 design (``make congestion``). The heights and densities in the table were
-measured on the first floorplan at 62% (run place-40). The routed floorplan
-keeps the same rows and orientations in a core 61 um wider and 49 um taller,
-and was not measured again.
+measured on the first floorplan at 62% (run place-40). The released
+floorplan (run 32) keeps the same rows and orientations at 62%, and its
+densities were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +136,9 @@ These figures are from the first floorplan at 62%. Metal3 in both channels
 was over its capacity, as the review of the plan feared. Taller channels did
 not help, because the wires between a channel and the centre band must also
 cross a macro row, which leaves 572 um of the core width on Metal2 and Metal4.
-The lower utilization widens these passages and spreads the cells, and the
-design then routes (run 04 and the routed run).
+Wider gaps between the macros and the reserve that placement keeps widen
+these passages and spread the cells, and the 62% outline of run 32 ends
+detailed routing with no violation.
 
 Power grid
 ----------
