@@ -198,3 +198,106 @@ second draw have not been analysed:
 Not run: the walk on a netlist of the clock-gated RTL (the final netlist of
 release 1.1 was used). The proofs and lockstep runs were made on the RTL of
 9fed94c, where the four survivors' lines are unchanged.
+
+Survivors of the second draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only mutants --seed 2 -j 4`` on a copy of the working tree
+at 03275c8 (clock gates between blocks and BIST mode copies at the macros)
+gave 26 of 30 and 19 of 20 again, with the same five survivors::
+
+   note: survivor 0 (all): rtl/intake.v:405: u_fec_core.u_intake.list_room[9] stuck at 0 in 'end else if (block_start) begin'
+   note: survivor 10 (all): rtl/sram_256x32.v:117: u_deg2.rdata_q is never reset
+   note: survivor 15 (all): rtl/output_unit.v:70: '~nb_first' stuck at 0, in the logic of u_fec_core.u_output_unit.nb_ready
+   note: survivor 18 (all): rtl/tuple_gen.v:276: u_fec_core.u_tuple_gen.nb_column is never reset
+   note: survivor 93 (control): rtl/payload_engine.v:944: 'items_out == 5'd0' stuck at 1, in the logic of u_fec_core.u_payload_engine.gather_idle
+
+Survivor 15 stops every neighbour, not only a fifth symbol's first one,
+while the output unit's four symbol slots are reserved. The fourth symbol
+then stays incomplete until the sink takes the first, so after a long stall
+only three whole symbols wait. Data and results are unchanged, and only
+timing shows it (in ``results_quiet`` the decoded block's ``CYCLES`` went
+from 5,601 to 5,657). The new bench ``tb/elmali_fec_output_stall_tb.sv``,
+run ``test=stall_bursts`` (0.3 s), decodes block 1 of the small case
+(K = 100) and stalls the sink for 300 cycles at the first beat and every 40
+beats after. It then requires the next 16 beats, or the rest of the block,
+on consecutive edges, and checks every beat, ``RESULT`` and ``CYCLES``
+exactly against the pins. The four buffered symbols are a measured property
+of the RTL, not one the interface states, and the run holds it from now on.
+With the mutant applied by hand to a copy of ``rtl/output_unit.v`` it fails,
+and on the RTL as it is it passes::
+
+   BENCH FAIL stall 1: 12 beats on consecutive edges after the stall, 16 expected
+   bench: 10 stalls, each followed by its buffered beats on consecutive edges (shortest burst 16)
+
+The other four are open. Each was traced in the RTL to a change that no
+port shows, but none of these readings is backed by a proof or a bench
+assertion yet, so they stay survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it changes, as read in the RTL
+     - state
+   * - 0
+     - ``list_room`` for one edge only. ``block_start`` sets ``derive_step``
+       to 1 and ``block_open`` keeps it from starting again, so the next
+       edge reloads ``list_room`` from the context. Meanwhile
+       ``lists_certain`` is read only with ``context_ready``, and
+       ``nb_fits`` only with ``uncertain_pending``, both low.
+     - open. A miter of ``intake`` and its mutant copy, both clocks free,
+       was stopped after a few minutes undecided: the induction that
+       merges matching flops removed 679 of 7,852, and the rest needs an
+       invariant between the two ``list_room``.
+   * - 10
+     - DEG2's capture flop through a core reset, until its gated clock
+       next runs. Its readers (the payload engine's DEG word, the peeler's
+       fill, the collar's compare) take the data three cycles after a
+       request, and the request opens that clock.
+     - open. The main bench's core reset runs pass with it.
+   * - 18
+     - ``nb_column`` through a core reset, until the next neighbour. The
+       intake, column counter, list packer and output unit read it only
+       with ``nb_valid``, which the reset clears.
+     - open. The main bench's core reset runs pass with it.
+   * - 93
+     - ``gather_idle`` with items still in the list-read and lookup pipes,
+       which needs a row that starts with the whole pipe behind it empty.
+     - open. A probe in a scratch copy of the RTL found no such cycle in
+       the three states that read ``gather_idle`` in ``workload``,
+       ``stream``, ``failure``, ``overflow``, ``core_rows`` and
+       ``context``, nor in any state in four of them, and with the mutant
+       the ``CYCLES`` of these runs were unchanged. No case was seen to
+       reach it.
+
+The mutant check with the stall bench, on a copy of the working tree at
+03275c8 with the bench added and its ``[[extra_bench]]`` entry in the copy's
+configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - working tree
+     - all mutants (bar 26 of 30)
+     - control mutants (bar 14 of 20)
+     - survivors
+   * - 03275c8, ``--seed 2``
+     - 26 of 30
+     - 19 of 20
+     - 0, 10, 15, 18, 93
+   * - 03275c8 and the stall bench, ``--seed 2``
+     - 27 of 30
+     - 19 of 20
+     - 0, 10, 18, 93
+   * - 03275c8 and the stall bench, default draw
+     - 27 of 30
+     - 18 of 20
+     - 9, 19, 20, 95, 105
+
+By the design's own bench alone the second draw stays at 83.3% and 85.0%,
+because the stall bench is an extra bench, and the default draw gives 86.7%
+and 85.0%. Survivor 20 of the default draw is new since the clock gates
+(``rtl/fec_core.v:985``, ``units_active[2]`` inverted) and has not been
+analysed. Not run: the stall bench on a netlist, and any proof for
+survivors 0, 10, 18 and 93.
