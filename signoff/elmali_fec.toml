@@ -101,6 +101,13 @@ files = ["tb/elmali_fec_monitor.sv", "tb/elmali_fec_idle_tb.sv"]
 plusargs = ["+test=cycles_exact", "+test=results_quiet", "+test=idle_registers", "+test=idle_bist",
             "+test=skid_bursts"]
 
+# Sink stalls long enough for the output unit to hold four whole symbols, which must then come
+# out on consecutive edges
+[[extra_bench]]
+top = "elmali_fec_output_stall_tb"
+files = ["tb/elmali_fec_monitor.sv", "tb/elmali_fec_output_stall_tb.sv"]
+plusargs = ["+test=stall_bursts"]
+
 # Production-test checks, each on a final netlist with one planted fault. The netlist copy in
 # the run's build is changed in place, so the command reads it at its usual path.
 [[fault]]
