@@ -301,3 +301,18 @@ and 85.0%. Survivor 20 of the default draw is new since the clock gates
 (``rtl/fec_core.v:985``, ``units_active[2]`` inverted) and has not been
 analysed. Not run: the stall bench on a netlist, and any proof for
 survivors 0, 10, 18 and 93.
+
+Survivor 20 of the default draw (``units_active[2]`` inverted in the
+sequencer's unit enable pipeline) changes no port or register value: it only
+holds the elimination array's clock gate open between blocks, so it is a
+power-saving enable that stays open. No bench can see it, and the mutant
+check's own proof did not finish on the whole design. The project's power
+check catches it: with the mutant written into a copy of the RTL of commit
+6df88ec and the activity of the workload taken from that copy onto the final
+layout of run 43, ``make power`` gave::
+
+   idle         31.266      0.006     31.260      16.684   14.512   30497 ( 99.98%)
+   power_check: idle target 6.0% of decode missed at 42.13%
+   POWER FAIL
+
+against 4.42% and ``POWER PASS`` without it.
