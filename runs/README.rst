@@ -20,7 +20,9 @@ same database, and their timing models against flat timing are recorded in
 checks (BIST, scan capture and rules, TAP) on its final netlist in
 `Production test on the final netlist of run 07 <production_test.rst>`_. The hand-off views, project checks and equivalence proof of release
 1.1 (run 32) are in `Pin buffers, the model comparison and the global
-router's capacity <14_pin_buffers_and_route_capacity.rst>`_.
+router's capacity <14_pin_buffers_and_route_capacity.rst>`_. The idle power of
+release 1.1 by instance, the clock gates between blocks and release 1.2 are in
+`Idle power <16_idle_power.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -417,3 +419,33 @@ router's capacity <14_pin_buffers_and_route_capacity.rst>`_.
      - 0
      - 3.271 (the sign-off's cell_area_um2)
      - `Strip selects and the north rows <15_strip_selects_and_north_rows.rst>`_
+   * - route-62s (run 42)
+     - 9fed94c, scratch clone at eight threads (the clock gates between blocks)
+     - GDS; the sign-off's slack, clocks and electrical checks: FAIL on tap setup
+     - +0.035 func, -0.126 tap (sign-off)
+     - -0.313 tap (sign-off)
+     - not read
+     - 12,289
+     - 0
+     - not measured
+     - `Idle power <16_idle_power.rst>`_
+   * - route-62t (run 43)
+     - c6241e1 with 9c5a0b6, scratch clone at eight threads (BIST mode copies at the macros)
+     - GDS; the sign-off's slack, clocks and electrical checks pass
+     - +0.347 (sign-off)
+     - 0.0
+     - +0.107 (sign-off, fast)
+     - 12,686
+     - 0
+     - not measured
+     - `Idle power <16_idle_power.rst>`_
+   * - route-62u (run 44)
+     - 6df88ec, clean checkout (release 1.2)
+     - GDS, whole sign-off: SIGNOFF PASS, 29 passed; project checks, equivalence and hand-off pass
+     - +0.347 (sign-off)
+     - 0.0
+     - +0.107 (sign-off, fast)
+     - 12,686
+     - 0
+     - 3.294 (the sign-off's cell_area_um2)
+     - `Idle power <16_idle_power.rst>`_
