@@ -490,8 +490,8 @@ in the specification is the one revised after this review.
      - medium
      - The step lists the ten root gates by name and stops when one is
        missing. The specification says that a macro gate stays at its macro.
-     - the gate step's log of every layout run, and the idle power by
-       instance (``make power-breakdown``)
+     - the gate step's log of run 44, which moved all ten gates, and the idle
+       power by instance of run 43 (``make power-breakdown``)
    * - G2
      - The control gate must pass the edge after a first beat, so its enable
        must come from the first beat at the pins. An enable from what the
@@ -503,7 +503,8 @@ in the specification is the one revised after this review.
      - ``control_clk_en`` takes the first beat at the pins, and the counter
        is loaded with 1 at the gate's first open edge (``count_start``), so it
        sets itself up at every block.
-     - bench ``cycles_exact`` (new), which holds CYCLES exactly
+     - bench ``cycles_exact``, which holds CYCLES exactly (coverage and
+       mutant checks of run 44)
    * - G3
      - The result copies in the core registers load at the edge after a block
        ends. An enable that follows ``block_busy``'s new value would leave
@@ -512,8 +513,8 @@ in the specification is the one revised after this review.
      - medium
      - ``regs_clk_en`` is a flop loaded from ``block_busy`` before the edge,
        so it is still open at that edge.
-     - bench ``results_quiet`` (new), which reads the results once after a
-       quiet wait
+     - bench ``results_quiet``, which reads the results once after a quiet
+       wait (coverage and mutant checks of run 44)
    * - G4
      - The plan said every gate takes its enable from a free flop, which is
        not so for the macro gates (group enable OR BIST group select, the
@@ -538,7 +539,9 @@ in the specification is the one revised after this review.
        gate. ``in_ready`` is low throughout the workload's idle window, as no
        set waits there (release 1.1's idle activity), so the 82 pin registers
        stop.
-     - bench ``stream`` and ``back_to_back``, and ``skid_bursts`` (new)
+     - bench ``stream`` (bench check of run 44), ``back_to_back`` and
+       ``skid_bursts`` (coverage and mutant checks of run 44), and the idle
+       power of run 44
    * - G7
      - The ``reg_clk`` and ``tap_tck`` domains stay free with no reason
        given, and after the change they are the largest idle load.
@@ -546,7 +549,8 @@ in the specification is the one revised after this review.
      - The reason is given in the specification: the register port and the
        TAP must answer at any time. Their share is reported by the idle
        breakdown.
-     - the idle power by instance (``make power-breakdown``)
+     - the idle power by instance of run 43 (``make power-breakdown``):
+       0.57 mW for ``reg_clk`` and 0.30 mW for ``tap_tck``
    * - G8
      - The table-write clock enable keeps TUP0 and TUP1 and their registers
        clocked whenever TABLES_VALID is clear and nothing runs, which a
@@ -563,10 +567,11 @@ in the specification is the one revised after this review.
      - low
      - The budget, about 5 ns, is stated in the specification, and the
        sign-off times every gate's enable in every mode.
-     - the sign-off's slack check of the release layout
+     - the sign-off's slack check of run 44 (setup +0.347 ns in every mode
+       at the slow corner)
    * - G10
      - The plan said gating changes no register at any edge, which the
        counter contradicts, and it gave no target.
      - low
      - Text corrected, and the target (idle under 6% of decode) stated.
-     - the power check on the release layout (``make power``)
+     - the power check of run 44 (``make power``): 4.42% of decode

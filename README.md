@@ -10,70 +10,60 @@ elimination in a flop array, and sends the K source symbols out over a second
 
 ![routed layout](doc/layout.png)
 
-The layout of run 32 (release 1.1): macros, cells and signal routing, with
+The layout of run 44 (release 1.2): macros, cells and signal routing, with
 the TopMetal straps and supply wires hidden, drawn by `make picture`.
 
 ## Status
 
-**Release 1.1 is commit c22b34b, and it is signed off.** A whole `make
-signoff` from a clean checkout of that commit (run 32, with `--record`) gave
-`SIGNOFF PASS elmali_fec: 29 passed` (the lock comparison, the frozen and
-rebuilt lists, the levels and the record check had nothing to judge there),
-and the project's checks on its final netlist and database all passed;
-`make handoff` and `make handoff-selftest` passed on the same checkout
-([runs/14_pin_buffers_and_route_capacity.rst](runs/14_pin_buffers_and_route_capacity.rst)).
-Its figures are in `runs/signoff.csv`. Release 1.0 (commit db4c8bd, run 27,
-[runs/13_release_runs.rst](runs/13_release_runs.rst)) was signed off too; its
-hand-off models missed their comparison with flat timing, which release 1.1
-closes. The sign-off command `signoff` is the tool that this sign-off needs;
-the run table in [runs/README.rst](runs/README.rst) lists every run.
+**Release 1.2 is commit 6df88ec, and it is signed off.** A whole `make
+THREADS=8 signoff SIGNOFF_ARGS=--record` of a clean checkout of that commit
+(run 44) gave `SIGNOFF PASS elmali_fec: 29 passed` (the lock comparison, the
+frozen and rebuilt lists, the levels and the record check had nothing to
+judge there), the project's checks on its final netlist and database all
+passed (`own-checks: PASS`), the routed netlist was proved equal to the RTL,
+and `make handoff` and `make handoff-selftest` passed on the same checkout
+([runs/16_idle_power.rst](runs/16_idle_power.rst)). Its figures are in
+`runs/signoff.csv`. The sign-off command `signoff` is the tool that this
+sign-off needs; the run table in [runs/README.rst](runs/README.rst) lists
+every run. The commits after 6df88ec add tests, records and documents only,
+and build the same layout.
 
-Since release 1.1 the flow has changed in one place: the macro clock step
-gives the repeaters above each clock gate that it moves at least drive 8
-(commit 873447e). On release 1.1's flow it strengthens none (read on run
-32's clock tree and on a rebuild to the clock tree stage), so the current
-commit builds release 1.1's layout and the figures below hold for it
-([runs/15_strip_selects_and_north_rows.rst](runs/15_strip_selects_and_north_rows.rst)).
+Release 1.2 brings the idle standard-cell power from 12.23% to 4.42% of the
+decode window's. Between blocks every `core_clk` register that has no work
+there now stops at a clock gate beside the root: the sequencer's counter and
+results, the intake's pin data and skid entries, the core registers' data and
+the BIST controller with the collars' failure registers (the specification's
+clock gating section, review rows G1 to G10). Each macro wrapper also keeps a
+copy of the BIST mode flop, so that the BIST port's enables come from beside
+the macro. Decode still takes 38,412 cycles and BIST 21,593 in three groups.
 
-**RTL freeze is declared at commit f187821** (134,935 cells, 30,470
-registers). Review row T4 (a first beat held through BIST) was fixed after
-freeze under the change rule; synthesis of the current RTL gives 134,936
-cells (run 32).
+**Release 1.1 is commit c22b34b** (run 32,
+[runs/14_pin_buffers_and_route_capacity.rst](runs/14_pin_buffers_and_route_capacity.rst)),
+signed off with the same limits. To rebuild it, check out that commit into a
+clean folder and run `make THREADS=8 signoff` there. Release 1.0 is commit
+db4c8bd (run 27, [runs/13_release_runs.rst](runs/13_release_runs.rst)).
 
-**Closed in this round** (runs 28 to 32,
-[runs/14_pin_buffers_and_route_capacity.rst](runs/14_pin_buffers_and_route_capacity.rst)):
-
-- The hand-off models against flat timing: every one of the 4,242 port
-  slacks of the ten models lies within the 100 ps tolerance on run 32 (mean
-  difference 2.2 to 3.6 ps, worst 66 ps on `tap_trst_n` setup). Flat timing
-  had credited the clock path that a port's reference pin shares with its
-  register (0.22 ns on the `reg_*` ports), which no model can hold: that
-  credit is now counted out of the flat slack and shown. `scan_en` had no
-  buffer at its pin and 0.54 pF of wire behind it, which a model sees as one
-  lump (0.38 ns off): each signal pin but the clocks' now has a buffer beside
-  it, and the largest input load is 0.054 pF (review T20).
-- The fanout of the macro clock gates' nets: the gates moved up the tree had
-  loaded one net with 13 pins against 8; a full net now gives way to a
-  sibling with room or to a copy of its repeater; port skew in capture is
-  0.375 ns (0.504 ns on run 27).
-- Global routing's capacity: placement keeps a 30% reserve, global routing
-  takes what detailed routing was seen to fill (70% of Metal2, 85% of Metal3
-  to Metal5; review T21), and its overflow is now a figure of the routed
-  checks.
+**RTL freeze is declared at commit f187821.** The clock gates of release 1.2
+and the BIST mode copies were changed after freeze under the change rule, with
+the idle power breakdown of release 1.1 and the sign-off's tap-mode setup
+report of run 42 as their reasons.
 
 **Open**, none of them a sign-off item:
 
-- Global routing still reports 13,468 tracks over that derated capacity on
-  run 32 (38,537 at the 30% reserve on run 27), in the gaps of the north
-  rows and along the channels; every gcell edge keeps free tracks and
-  detailed routing ends with no violation. It stands in `signoff/pending`
-  with four attempts (runs 28 to 30 and 33 to 41); the ECO repairs on
-  extracted wires, not on global routes. Holding each macro's request
-  selects in its strip took it to 10,911 and 11,641 tracks (runs 34 and 41),
-  but those layouts missed the sign-off's clocks check, so the strips keep
-  only their port registers (review T22).
-- The router's own reading after the ECO keeps +0.148 ns of hold at the
-  fast corner against its 0.15 ns margin; the sign-off reads +0.109 ns.
+- Global routing reports 12,686 tracks over its derated capacity on run 44
+  (13,468 on run 32), in the gaps of the north rows and along the channels;
+  every gcell edge keeps free tracks and detailed routing ends with no
+  violation. It stands in `signoff/pending` with four attempts (runs 28 to
+  30 and 33 to 41).
+- Mutants: the default draw of run 44 caught 27 of 30 and 18 of 20 (bars 26
+  and 14). Of the survivors, 9 and 19 are proved to change no output, 20 is
+  caught by the idle power check, and 95 and 105 are backed by lockstep runs
+  that compare every output at every edge, not by a proof. The second draw
+  (`--seed 2`) catches 27 of 30 and 19 of 20 with the output stall bench;
+  its survivors 0, 10, 18 and 93 are traced but backed by no proof or test
+  ([runs/03_mutant_harness.rst](runs/03_mutant_harness.rst)).
+- Review row G8: TUP0 and TUP1 stay clocked while TABLES_VALID is clear and
+  nothing runs, which costs nothing in the measured idle window.
 - The design review rows are listed with the run that covers each in
   [doc/design_review.rst](doc/design_review.rst).
 
@@ -85,28 +75,29 @@ inactive columns, against 0.1% at 64 columns.
 
 ## Targets
 
-Figures come from the whole sign-off of run 32 (clean checkout of commit
-c22b34b, release 1.1,
-[runs/14_pin_buffers_and_route_capacity.rst](runs/14_pin_buffers_and_route_capacity.rst))
-and the project's checks of the same run, unless the row names another run.
+Figures come from the whole sign-off of run 44 (clean checkout of commit
+6df88ec, release 1.2, [runs/16_idle_power.rst](runs/16_idle_power.rst)) and
+the project's checks of the same run, unless the row names another run.
+Release 1.1's figure stands beside each where it differs.
 
-| target | limit | measured | run |
+| target | limit | measured (release 1.2) | release 1.1 (run 32) |
 |---|---|---|---|
-| decode cycles, K = 640 with 672 symbols | at most 45,000 | 38,412 | bench `+test=workload`, whole sign-off of run 32 |
-| full BIST cycles, groups | at most 30,000, at most 4 | 21,593, 3 groups | bench `+test=bist`, whole sign-off of run 32 |
-| BIST passes and reports a planted fault on the final netlist | required | pass from the register port and the TAP; stuck cells in PAY1, LST2 and TUP1 and stuck data, address and mask pins in LOG0, DEG2 and DEG0 each reported at its expected address | `make own-checks` in run 32 |
-| setup and hold in every mode | clean | met: setup +0.344 ns (func, mbist and tap at the slow corner), hold +0.109 ns (func at the fast corner), 99 of 99 items | whole sign-off of run 32 |
-| slew, capacitance, fanout | clean | clean: 46 of 46 items | whole sign-off of run 32 |
-| clock slew and port skew | within the sign-off's bounds | met: clock slew 77 ps at the typical corner (at most 150), port skew 0.375 ns (at most 0.6), 55 of 55 items | whole sign-off of run 32 |
-| static IR drop | at most 2% at 1.25 times the heavier load (1.6% at the load in sign-off) | VDD 0.593%, VSS 0.608% at the decode load (at most 1.6%); decode is the heavier load (82.416 mW against 49.835 mW for BIST) | whole sign-off and `make own-checks` of run 32 |
-| idle cell power | at most 15% of full load | 12.23% of the decode load (decode 82.416 mW, BIST 49.835 mW) | `make own-checks` in run 32 |
-| chain lengths | within 1% | 1,884 to 1,885 flops, 0.05% | `make own-checks` (scan rules) in run 32 |
-| line and branch coverage | at least 90% | 99.47% of lines, 99.08% of branches | whole sign-off of run 32 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control | whole sign-off of run 32 |
-| routed netlist equal to the RTL | proved | equivalent, scan_en low, with the sign-off's own equivalence check passing as well | `make equivalence` on run 32's netlist |
-| DRC, LVS, antennas | clean | clean: the kit's main DRC rules (its extra rules left out, as configured), LVS, antennas, the router's checker | whole sign-off of run 32 |
-| cells | about 110,000 | 134,936 synthesized | whole sign-off of run 32 |
-| die area | at most 6.7 mm2 (outline goal) | 6.688 mm2 (2,947.52 um x 2,269.10 um), 62% | whole sign-off of run 32 |
+| decode cycles, K = 640 with 672 symbols | at most 45,000 | 38,412 (bench `+test=workload`) | 38,412 |
+| full BIST cycles, groups | at most 30,000, at most 4 | 21,593, 3 groups (bench `+test=bist`) | 21,593, 3 groups |
+| BIST passes and reports a planted fault on the final netlist | required | pass from the register port and the TAP; stuck cells and stuck data, address and mask pins each reported at the expected address (`make own-checks`) | pass |
+| setup and hold in every mode | clean | met: setup +0.347 ns (func, mbist and tap at the slow corner), hold +0.107 ns (fast corner), 99 of 99 items | +0.344 ns, +0.109 ns |
+| slew, capacitance, fanout | clean | clean: 46 of 46 items | clean |
+| clock slew and port skew | within the sign-off's bounds | met: clock slew 76 ps at the typical corner (at most 150), port skew 0.387 ns (at most 0.6), 55 of 55 items | 77 ps, 0.375 ns |
+| static IR drop | at most 2% at 1.25 times the heavier load (1.6% at the load in sign-off) | VDD 0.487%, VSS 0.502% at the decode load; decode is the heavier load (79.965 mW against 48.243 mW for BIST) | 0.593%, 0.608% |
+| idle cell power | at most 15% of full load; release target 6% | 4.42% of the decode window's cells (idle 2.648 mW, decode 59.941 mW, `make power`) | 12.23% (7.630 of 62.384 mW) |
+| decode cell power | not above release 1.1's 62.384 mW | 59.941 mW (`make power`); the sign-off's `power_mw` on its decode workload 101.885 mW | 62.384 mW; 106.193 mW |
+| chain lengths | within 1% | 1,886 to 1,887 flops, 0.05% (`make own-checks`) | 1,884 to 1,885 |
+| line and branch coverage | at least 90% | 99.56% of lines, 99.10% of branches | 99.47%, 99.08% |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control | 28 of 30, 18 of 20 |
+| routed netlist equal to the RTL | proved | equivalent, scan_en low (`make equivalence`), with the sign-off's own equivalence check passing as well | equivalent |
+| DRC, LVS, antennas | clean | clean: the kit's main DRC rules (its extra rules left out, as configured), LVS, antennas, the router's checker | clean |
+| cells | about 110,000 | 134,784 synthesized, 30,497 registers | 134,936 |
+| die area | at most 6.7 mm2 (outline goal) | 6.688 mm2 (2,947.52 um x 2,269.10 um), 62% | 6.688 mm2 |
 
 ## Documents
 
@@ -139,6 +130,10 @@ the project's sign-off.
 | `make equivalence-selftest` | the same proof on two netlist copies with a planted fault each, which must end not equivalent |
 | `make own-checks` | on the final layout: scan shift, scan capture against the RTL, scan rules, reset, TAP, BIST, power, IR workload and macro clock checks, and the self-test of each |
 | `make scan-rules` | chains, lockup latches, clocks, resets, clock gates and macro enables of a netlist and its scan definition in shift and capture; `make scan-rules-selftest` breaks each rule in a netlist copy |
+| `make power` | decode, idle and BIST power on the final layout from the bench's activity, against the specification's idle limit of 15%, release 1.2's idle target of 6% and release 1.1's decode cell power; `make power-selftest` shows each judgement failing on a bad input |
+| `make power-breakdown` | the idle window's power by instance, summed by unit, clock, clock-tree position and depth, and clock gate, in `build/power/idle/breakdown.txt` |
+| `make -C tests/proofs` | proofs that mutants 9 and 19 change no output; its `selftest` target shows each proof failing on a real change |
+| `make -C tests/lockstep` | lockstep runs of mutants 95 and 105 against the unchanged design, comparing every output at every edge; its `selftest` target shows a real fault being found |
 | `make chain-report` | the flow's chain report, written from a scan definition (`SCANDEF=`) for a database that lacks it |
 | `make model` | regenerates the bench cases and runs the model's self-test |
 | `make bench` | the twelve bench runs through `signoff run --only bench` |
@@ -173,19 +168,20 @@ The models' delay arcs carry no derates, so you apply the chip's derates to
 them as to any cell. The reset inputs are bounded with
 `-ignore_clock_latency`, and the models' recovery arcs count the block's clock
 latency, so a bound of that kind at the chip reads the latency as margin
-(2.21 ns on core_rst_n at the slow corner of run 32). You must shorten such a
+(2.21 ns on core_rst_n at the slow corner of run 32, release 1.1). You must shorten such a
 bound by that latency, or time the resets flat. A port's budget counts from
 the mean clock arrival at the port registers, a pin inside the block; flat
 timing credits the clock path that this pin shares with the path's own
 register, and a model cannot, so the models read the `reg_*` ports up to
 0.19 ns worse than flat timing at the slow corner.
 
-On run 32 (a clean checkout of release 1.1, `make -j2 handoff`) every view
-was built and every check passed: GDS (60 of 60 cells and macros), LEF (273
-signal pins on their sides, 10 supply pins at the feed points), the 16
-chains, the five SDC files read back alone, the parasitics, and the models
-against flat timing, all 4,242 port slacks within 100 ps once the
-reconvergence credit is taken out of the flat figure (mean difference 2.2 to
-3.6 ps a model, worst 66 ps on `tap_trst_n` setup). `make handoff-selftest`
-passed on the same views
-([runs/14_pin_buffers_and_route_capacity.rst](runs/14_pin_buffers_and_route_capacity.rst)).
+On run 44 (a clean checkout of release 1.2, `make THREADS=8 handoff`) every
+view was built and every check passed: GDS (61 of 61 cells and macros), LEF
+(273 signal pins on their sides, 10 supply pins at the feed points), the 16 chains, the five SDC files read
+back alone, the parasitics, and the models against flat timing, all 4,242
+port slacks within 100 ps once the reconvergence credit is taken out of the
+flat figure (mean difference 1.4 to 2.6 ps a model, worst 54 ps on
+`tap_trst_n` setup). `make handoff-selftest` passed on the same views
+([runs/16_idle_power.rst](runs/16_idle_power.rst)). Release 1.1's views
+(run 32) are recorded in
+[runs/14_pin_buffers_and_route_capacity.rst](runs/14_pin_buffers_and_route_capacity.rst).
