@@ -203,15 +203,19 @@ edge sees the release first. In test mode the synchronizers are bypassed.
        and data registers, and test mode
      - the core and register domains
 
-While a domain is in reset its port takes no transfer. A block cut off by a
-core reset ends without ``out_last``, and the receiver drops it when the
+After a core reset every core register reads 0. While a domain is in reset
+its port takes no transfer. A block cut off by a core reset ends without
+``out_last``, and the receiver drops it when the
 next ``out_first`` arrives.
 
 Start-up sequence
 -----------------
 
-After the resets, the host loads the tuple tables once, then commits a
-parameter set for each block before the block's first symbol arrives.
+At power-up, assert ``tap_trst_n`` before ``core_rst_n`` is released, for
+example by tying it to the chip's power-on reset, because the TAP's test mode
+comes up at random and holds the core in test mode. After the resets,
+the host loads the tuple tables once, then commits a parameter set for each
+block before the block's first symbol arrives.
 
 .. list-table::
    :header-rows: 1

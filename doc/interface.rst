@@ -243,11 +243,14 @@ transfer. For a read, ``reg_rdata`` is valid in that cycle, and it is 0 in
 every cycle without ``reg_ack``. If ``reg_req`` is
 still high in the cycle after ``reg_ack``, that is a new transfer. Writes to
 read-only registers and reads of write-only ones complete with no effect and
-read 0. Unlisted addresses read 0.
+read 0. Unlisted addresses read 0. Bits outside the listed fields read 0, and
+writes to them have no effect.
 
 Registers marked *core* live in the core domain. A transfer to them crosses
-to ``core_clk`` and back by request and acknowledge, and takes up to 12
-``reg_clk`` cycles. A transfer to a core register that starts while
+to ``core_clk`` and back by request and acknowledge. A transfer to a reg
+register takes 3 ``reg_clk`` cycles, and one to a core register at most 12,
+counted from the cycle in which ``reg_req`` rises to the one with ``reg_ack``,
+both included. A transfer to a core register that starts while
 ``core_rst_n`` is low waits until the core is out of reset; one that is in
 progress when ``core_rst_n`` falls is described under Resets.
 
@@ -288,7 +291,7 @@ progress when ``core_rst_n`` falls is described under Resets.
      - ``DROPPED``
      - RO
      - core
-     - symbols discarded in the last block (16 bits)
+     - symbols discarded in the last block, modulo 65,536
    * - 0x006
      - ``RECEIVED``
      - RO
@@ -298,8 +301,9 @@ progress when ``core_rst_n`` falls is described under Resets.
      - ``CYCLES``
      - RO
      - core
-     - core cycles of the last block, first beat to last output beat or
-       failure
+     - ``core_clk`` edges from the one that takes the block's first beat to
+       the one that takes its last output beat, or that ends a failed block,
+       counting the last and not the first
    * - 0x010
      - ``PARAM_K``
      - RW
@@ -352,6 +356,10 @@ progress when ``core_rst_n`` falls is described under Resets.
      - core
      - tuple table V1, x = 0 to 255
 
+``RESULT``, ``DROPPED``, ``RECEIVED`` and ``CYCLES`` describe the last block
+that ended. They keep their values while a block is in flight and change
+together when it ends.
+
 ``STATUS`` fields:
 
 .. list-table::
@@ -386,7 +394,9 @@ progress when ``core_rst_n`` falls is described under Resets.
      - the last ``COMMIT`` was refused for invalid parameters
    * - 11:8
      - ``PHASE``
-     - current decode phase, 0 when idle
+     - current decode phase: 0 idle, 1 intake, 2 LDPC row lists, 3 column
+       lists, 4 peeling, 5 forward pass, 6 core assembly, 7 elimination,
+       8 inactive symbols and back-substitution, 9 output
 
 Result codes: 0 no block yet, 1 decoded, 2 ``TOO_MANY_INACTIVE``,
 3 ``RANK_DEFICIENT``.
@@ -400,27 +410,31 @@ Parameter set
 
 ``PARAM_*`` are held in the register domain. A ``COMMIT`` copies all six into
 the core as the waiting set, replacing one that waits already, and arms one
-block. It is refused, with ``PARAM_ERROR`` set and nothing armed, unless
+block. It is refused, with ``PARAM_ERROR`` set and nothing armed, and a set
+that waits already keeps waiting, unless
 4 <= K <= 640, S >= 2, 1 <= H <= 12, L = K + S + H, L <= L' <= 1023 and
 K <= 42 S. Writes to ``PARAM_*`` never reach a block that has started, so the
 host may write the next block's parameters while a block decodes.
 
-The decoder is built for the parameters that RFC 5053, section 5.4.2.3,
-derives from K. A row's degree is held in 7 bits. Each source symbol adds
-one column to three different LDPC rows, and every run of S consecutive
-source symbols adds at most one column to a given row in each of the three
-places, so an LDPC row has at most 3 ceil(K / S) + 1 columns; the rule
-K <= 42 S keeps that at 127 or fewer (S = 2 with K = 86, 130 columns, is
-refused). With the derived S an LDPC row has about 3K/S + 1 columns, under
-50 for every K up to 640.
+The decoder is specified for the S, H and L' that RFC 5053, section 5.4.2.3,
+derives from K. With another set that ``COMMIT`` accepts, the output and
+``RESULT`` are free, but the block ends and later blocks are not affected. A
+row's degree is held in 7 bits. With the derived S, each source symbol adds
+one column to three different LDPC rows, and every run of S consecutive source
+symbols adds at most one column to a given row in each of the three places, so
+an LDPC row has at most 3 ceil(K / S) + 1 columns; the rule K <= 42 S keeps
+that at 127 or fewer (S = 2 with K = 86, 130 columns, is refused). With the
+derived S an LDPC row has about 3K/S + 1 columns, under 50 for every K up to
+640.
 
 Tables
 ~~~~~~
 
 Writes to the V0 and V1 windows take effect only while ``TABLES_VALID`` is
-clear and no block is in flight; otherwise they are ignored. The host loads
-both tables and then writes 1 to ``CONTROL.TABLES_VALID``. BIST start, test
-mode and a core reset clear the bit.
+clear, no block is in flight and BIST is not running; otherwise they are
+ignored. The host loads both tables and then writes 1 to
+``CONTROL.TABLES_VALID``. BIST start, test mode and a core reset clear the
+bit.
 
 ``in_ready`` falls one cycle after ``TABLES_VALID`` is cleared by a
 ``CONTROL`` write or by test mode. A block whose first beat is taken before
@@ -437,9 +451,9 @@ counted from the cycle in which its first beat is taken, the start is refused:
 first beat taken in the deciding cycle itself refuses the start in the same
 way. Otherwise the start is taken: ``in_ready`` is low from the next cycle on
 and stays low while BIST runs, and ``TABLES_VALID`` and ``BIST_REFUSED`` are
-cleared. No beat is taken and held through BIST. A start while BIST runs has
-no effect. Starts from the register port and the TAP in the same cycle are one
-start.
+cleared. A waiting parameter set keeps waiting. No beat is taken and held
+through BIST. A start while BIST runs has no effect. Starts from the register
+port and the TAP in the same cycle are one start.
 
 BIST runs March C- with a checkerboard background on every macro through its
 BIST port, then writes and reads address, data and mask patterns through the
@@ -507,6 +521,12 @@ the TAP directly. In test mode the synchronizers are bypassed.
        ends
      - the core and register domains
 
+After a core reset every core register reads 0. The block has no power-on
+reset of its own, and the TAP's test mode comes up at random. While it is
+on, ``TABLES_VALID`` is cleared in every cycle and no block is taken. At
+power-up, assert ``tap_trst_n`` before ``core_rst_n`` is released, for
+example by tying it to the chip's power-on reset.
+
 While a domain is in reset its port accepts no transfer: ``in_ready`` and
 ``out_valid`` are low during a core reset, ``reg_ack`` is low during a
 register reset. After a core reset the intake discards beats until one with
@@ -543,7 +563,8 @@ IEEE 1149.1 controller with a 4-bit instruction register, captured value
      - 1-bit bypass; test mode is on while this is the instruction
    * - 0x3
      - ``MBIST_CTRL``
-     - 1 bit; updating it with 1 requests a BIST start
+     - 1 bit, captures ``BIST_BUSY``; updating it with 1 requests a BIST
+       start
    * - 0x4
      - ``MBIST_STATUS``
      - 256 bits, see below

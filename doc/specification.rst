@@ -482,8 +482,7 @@ Each enable is open in the cycle before every edge at which its registers
 can change, so no cycle is spent and every register reads as before at the
 ports. The cycle counter is the one register that is loaded differently. The
 control gate is still closed at the edge that takes a first beat, so the
-counter is loaded with 1 at the next edge (``count_start``), where it used to
-be cleared at the first beat and counted up from there. The enable flops sit
+counter is loaded with 1 at the next edge (``count_start``). The enable flops sit
 at the leaves of the free tree and their gates at the root, so an enable path
 has the period less the insertion delay, about 5 ns. Between blocks the gated
 registers and their trees are stopped, about 1,000 registers, which brings the
