@@ -108,6 +108,13 @@ top = "elmali_fec_output_stall_tb"
 files = ["tb/elmali_fec_monitor.sv", "tb/elmali_fec_output_stall_tb.sv"]
 plusargs = ["+test=stall_bursts"]
 
+# Requests that meet at a block start or across a core reset: a COMMIT in the cycle that a
+# block takes the waiting set, and a TAP BIST request held with TCK stopped through core resets
+[[extra_bench]]
+top = "elmali_fec_order_tb"
+files = ["tb/elmali_fec_monitor.sv", "tb/elmali_fec_order_tb.sv"]
+plusargs = ["+test=commit_at_start", "+test=tap_start_reset"]
+
 # Production-test checks, each on a final netlist with one planted fault. The netlist copy in
 # the run's build is changed in place, so the command reads it at its usual path.
 [[fault]]
