@@ -347,8 +347,9 @@ You can start BIST in two ways:
   with 1.
 
 A start from both at once is one start. A start while a block is in flight
-is refused and sets ``BIST_REFUSED``. While BIST runs, ``in_ready`` stays
-low. The results stay until the next start or core reset.
+is refused and sets ``BIST_REFUSED``. A core reset never starts BIST, even
+while the TAP holds its request with ``tap_tck`` stopped. While BIST runs,
+``in_ready`` stays low. The results stay until the next start or core reset.
 
 .. list-table::
    :header-rows: 1

@@ -455,6 +455,14 @@ cleared. A waiting parameter set keeps waiting. No beat is taken and held
 through BIST. A start while BIST runs has no effect. Starts from the register
 port and the TAP in the same cycle are one start.
 
+The core takes a start from the TAP only on a rising request that follows a
+low request seen since the core's own reset, so a core reset never starts
+BIST. A request that the TAP still holds across a core reset (``tap_tck``
+stopped after the update) is not taken again. An update of ``MBIST_CTRL``
+with 1 made while ``core_rst_n`` is low, or so shortly before it falls that
+the core has not taken it, is ignored. The core acknowledges such a request
+once it is out of reset, and the TAP's next update with 1 starts BIST.
+
 BIST runs March C- with a checkerboard background on every macro through its
 BIST port, then writes and reads address, data and mask patterns through the
 functional port, in three groups. It reports for each macro whether it failed
@@ -473,6 +481,10 @@ Order of requests that meet
      - applies to the next ``COMMIT``; the block in flight is unchanged
    * - ``COMMIT`` during a decode
      - arms the next block; the block in flight is unchanged
+   * - ``COMMIT`` in the cycle a block takes the waiting set
+     - the block takes the set that waited, and the committed set waits
+   * - core reset while the TAP holds a BIST request
+     - no BIST start (see BIST)
    * - ``CONTROL`` write clearing ``TABLES_VALID`` during a decode
      - the block in flight completes; no new block starts
    * - V0 or V1 write during a decode or with ``TABLES_VALID`` set

@@ -427,7 +427,8 @@ Between blocks only these ``core_clk`` registers stay on the free clock:
 - the gates' enable flops, the phase sequencer's state (``phase``,
   ``block_busy``, ``first_seen``, ``count_start``) and the memory and unit
   enable pipeline, which see a first beat or a parameter set being taken,
-- the register file's synchronizers, ``tap_request_seen``, the bridge's
+- the register file's synchronizers, ``tap_request_seen`` with its age count
+  and armed flag, the bridge's
   request edge detector, ``access`` and acknowledge, the BIST arbitration
   (``bist_state``, ``bist_lock``, ``bist_start``, ``bist_done``,
   ``bist_refused``), ``TABLES_VALID``, ``set_waiting`` and the table-write

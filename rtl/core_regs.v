@@ -30,6 +30,7 @@ module core_regs #(
   output reg [9:0]         set_l,
   output reg [9:0]         set_lp,
   output reg [15:0]        set_j,
+  input                    set_take,
   input                    set_taken,
   output reg               bist_lock,
   input                    block_pending,
@@ -100,11 +101,22 @@ module core_regs #(
 
   assign tap_bist_ack = tap_request_sync;
 
+  // Take a TAP start only once the request has been seen low since the reset. With TCK stopped the
+  // TAP holds its request, and a core reset must not turn that level into a second start.
+  reg [1:0] tap_request_age;
+  reg       tap_request_armed;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_request_seen <= 1'b0;
+      tap_request_seen  <= 1'b0;
+      tap_request_age   <= 2'd0;
+      tap_request_armed <= 1'b0;
     end else begin
       tap_request_seen <= tap_request_sync;
+      if (tap_request_age != 2'd2)
+        tap_request_age <= tap_request_age + 2'd1;
+      if ((tap_request_age == 2'd2) & ~tap_request_sync)
+        tap_request_armed <= 1'b1;
     end
   end
 
@@ -132,7 +144,7 @@ module core_regs #(
                            (length_sum == {1'b0, param_l}) &
                            (param_lp >= param_l);
 
-  // Hold the waiting set. A commit in the cycle a block takes the old set arms the next block.
+  // Hold the waiting set. A commit at the edge that copies the old set into a block arms the next block.
   reg param_error;
 
   always @(posedge data_clk or negedge rst_n) begin
@@ -158,7 +170,7 @@ module core_regs #(
       set_waiting <= 1'b0;
     end else if (commit & params_ok) begin
       set_waiting <= 1'b1;
-    end else if (set_taken) begin
+    end else if (set_take) begin
       set_waiting <= 1'b0;
     end
   end
@@ -175,7 +187,7 @@ module core_regs #(
   // already high. in_ready falls a cycle after the lock, so a first beat can still be taken in the deciding
   // cycle. block_pending shows such a beat and any earlier one whose block has not started, and the start is
   // then refused.
-  wire       start_request = (command_write & bus_wdata[1]) | (tap_request_sync & ~tap_request_seen);
+  wire       start_request = (command_write & bus_wdata[1]) | (tap_request_sync & ~tap_request_seen & tap_request_armed);
   wire       block_now     = block_busy | set_taken | block_pending;
   reg  [1:0] bist_state;
 

@@ -155,6 +155,7 @@ module elmali_fec #(
   wire [9:0]         set_l;
   wire [9:0]         set_lp;
   wire [15:0]        set_j;
+  wire               set_take;
   wire               set_taken;
   wire               bist_lock;
   wire               block_pending;
@@ -208,6 +209,7 @@ module elmali_fec #(
     .set_l             (set_l),
     .set_lp            (set_lp),
     .set_j             (set_j),
+    .set_take          (set_take),
     .set_taken         (set_taken),
     .bist_lock         (bist_lock),
     .block_pending     (block_pending),
@@ -362,6 +364,7 @@ module elmali_fec #(
     .set_l           (set_l),
     .set_lp          (set_lp),
     .set_j           (set_j),
+    .set_take        (set_take),
     .set_taken       (set_taken),
     .bist_lock       (bist_lock),
     .block_pending   (block_pending),

@@ -26,6 +26,7 @@ module intake (
   input      [9:0]   set_l,
   input      [9:0]   set_lp,
   input      [15:0]  set_j,
+  output             set_take,
   output reg         set_taken,
 
   // block context
@@ -199,6 +200,9 @@ module intake (
   wire start_allowed = tables_valid && set_waiting && !bist_lock && !block_in_flight;
   wire block_start   = head_valid && !block_open && head_first && start_allowed;
   wire discard_beat  = head_valid && !block_open && !head_first;
+
+  // The waiting flag must clear at the edge that copies the set, so that a COMMIT in that cycle is kept
+  assign set_take = block_start && clock_on;
 
   // raise in_ready only with room for the beats already on their way
   // Drop it right after a last beat, and ask for valid tables only before a new block, so

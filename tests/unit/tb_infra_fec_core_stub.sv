@@ -24,6 +24,7 @@ module fec_core #(
   input  [9:0]   set_l,
   input  [9:0]   set_lp,
   input  [15:0]  set_j,
+  output         set_take,
   output reg     set_taken,
   input          bist_lock,
   output         block_pending,
@@ -104,6 +105,7 @@ module fec_core #(
   wire accept = in_valid & in_ready;
 
   assign block_pending = accept & in_first & ~block_busy;
+  assign set_take      = accept & in_first & ~block_busy;
 
   assign phase           = intake ? 4'd1 : (block_busy ? 4'd7 : 4'd0);
   assign result_code     = 4'd1;
