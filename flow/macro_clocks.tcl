@@ -208,9 +208,11 @@ proc input_loads {net} {
   return $loads
 }
 
-# The net nearest a gate that a repeater of the same kind as the given net's drives from
-# the same net, and that drives fewer pins than the fanout limit; NULL if none
-proc sibling_with_room {net gate} {
+# The net for a gate among the given net and those that repeaters of the same kind as its
+# own drive from the same net: the nearest one with room below the fanout limit, unless a
+# full one lies more than 250 um nearer, whose repeater is then copied for the gate; NULL
+# if none
+proc nearest_net {net gate} {
   set driver [net_driver_inst $net]
   if {$driver eq "NULL" || ![is_clock_repeater $driver]} {
     return NULL
@@ -220,9 +222,11 @@ proc sibling_with_room {net gate} {
   lassign [$gate getLocation] gx gy
   set nearest NULL
   set nearest_distance -1
+  set closest NULL
+  set closest_distance -1
   foreach iterm [$parent getITerms] {
     set other [$iterm getInst]
-    if {$other eq $driver || ![$iterm isInputSignal] || ![is_clock_repeater $other]} {
+    if {![$iterm isInputSignal] || ![is_clock_repeater $other]} {
       continue
     }
     if {[string match sg13g2_inv_* [[$other getMaster] getName]] != $kind} {
@@ -234,14 +238,28 @@ proc sibling_with_room {net gate} {
         set output [$other_iterm getNet]
       }
     }
-    if {$output eq "NULL" || [input_loads $output] >= $::env(CTS_CLUSTER_SIZE)} {
+    if {$output eq "NULL"} {
       continue
     }
     lassign [$other getLocation] x y
     set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+    if {$closest_distance < 0 || $distance < $closest_distance} {
+      set closest $output
+      set closest_distance $distance
+    }
+    if {[input_loads $output] >= $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
     if {$nearest_distance < 0 || $distance < $nearest_distance} {
       set nearest $output
       set nearest_distance $distance
+    }
+  }
+  set reach [expr {250 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {$closest ne "NULL" && $closest ne $nearest && ($nearest eq "NULL" || $nearest_distance - $closest_distance > $reach)} {
+    set copy [clone_driver $closest]
+    if {$copy ne "NULL"} {
+      return $copy
     }
   }
   return $nearest
@@ -324,23 +342,23 @@ dict for {name branch} $branches {
       if {$arrival eq "" || $arrival < $target} {
         break
       }
-      # A net that already drives the fanout limit takes no gate: on run 28, eleven gates
-      # went to one net near the root, which then drove 13 pins against the limit of 8.
-      # A full net gives way to its nearest sibling of the same polarity with room, which
-      # the same kind of repeater drives from the same net, so that the gate still gets its
-      # whole advance (taking the next net down left port skew at 0.71 ns on run 31).
-      if {[input_loads $above] < $::env(CTS_CLUSTER_SIZE)} {
-        set best $above
+      # Take a net of this level near the gate, the ancestor or a sibling of the same
+      # polarity that the same kind of repeater drives from the same net, so that the gate
+      # gets its whole advance on a short wire. A full net takes no gate: on run 28, eleven
+      # gates went to one net near the root, which then drove 13 pins against the limit of
+      # 8, and taking the next net down left port skew at 0.71 ns on run 31. On run 45 the
+      # west macros' gates went to a sibling with room in the north-east, since the west
+      # one was full: 0.99 pF, 0.98 ns of slew at the far gates and port skew at 0.68 ns.
+      set candidate [nearest_net $above $gate]
+      if {$candidate eq "NULL" && [input_loads $above] < $::env(CTS_CLUSTER_SIZE)} {
+        set candidate $above
+      }
+      if {$candidate eq "NULL"} {
+        set candidate [clone_driver $above]
+      }
+      if {$candidate ne "NULL"} {
+        set best $candidate
         set best_arrival $arrival
-      } else {
-        set sibling [sibling_with_room $above $gate]
-        if {$sibling eq "NULL"} {
-          set sibling [clone_driver $above]
-        }
-        if {$sibling ne "NULL"} {
-          set best $sibling
-          set best_arrival $arrival
-        }
       }
     }
     set current $above
