@@ -316,3 +316,14 @@ layout of run 43, ``make power`` gave::
    POWER FAIL
 
 against 4.42% and ``POWER PASS`` without it.
+
+Release 1.3
+-----------
+
+The request-order repairs added a few mutation points to ``intake.v`` and
+``core_regs.v``. The default draw on release 1.3 (the whole sign-off of run
+47, and a function-only run of the same RTL before it) caught 27 of 30 and 18
+of 20, 86.7% and 85.0% by the design's own bench alone, and left the same
+survivors as release 1.2: 9, 19, 20, 95 and 105. The proofs, the lockstep
+runs and the power check above were not run again on release 1.3's RTL. The
+second draw was not run on it.

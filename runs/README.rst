@@ -22,7 +22,9 @@ checks (BIST, scan capture and rules, TAP) on its final netlist in
 1.1 (run 32) are in `Pin buffers, the model comparison and the global
 router's capacity <14_pin_buffers_and_route_capacity.rst>`_. The idle power of
 release 1.1 by instance, the clock gates between blocks and release 1.2 are in
-`Idle power <16_idle_power.rst>`_.
+`Idle power <16_idle_power.rst>`_. The repairs of a lost COMMIT and of a BIST start
+taken again after a core reset, the macro gates' nets and release 1.3 are in
+`Request order <17_request_order.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -449,3 +451,33 @@ release 1.1 by instance, the clock gates between blocks and release 1.2 are in
      - 0
      - 3.294 (the sign-off's cell_area_um2)
      - `Idle power <16_idle_power.rst>`_
+   * - route-62v (run 45)
+     - cf4955d, scratch build at eight threads (the request-order repairs of the RTL)
+     - GDS; the sign-off's crossings, slack, clocks and electrical checks: FAIL on port skew in capture (0.683 ns)
+     - +0.404 (sign-off)
+     - 0.0
+     - +0.134 (sign-off, fast)
+     - 11,658
+     - 0
+     - not measured
+     - `Request order <17_request_order.rst>`_
+   * - route-62w (run 46)
+     - 77fd72f, run 45's placement, restarted from the clock tree stage (nearest nets for the macro gates)
+     - GDS; the sign-off's slack, clocks and electrical checks pass
+     - +0.253 (sign-off)
+     - 0.0
+     - +0.127 (sign-off, fast)
+     - 10,994
+     - 0
+     - not measured
+     - `Request order <17_request_order.rst>`_
+   * - route-62x (run 47)
+     - 77fd72f, clean checkout (release 1.3)
+     - GDS, whole sign-off: SIGNOFF PASS, 29 passed; project checks, equivalence and hand-off pass
+     - +0.253 (sign-off)
+     - 0.0
+     - +0.127 (sign-off, fast)
+     - 10,994
+     - 0
+     - 3.264 (the sign-off's cell_area_um2)
+     - `Request order <17_request_order.rst>`_
