@@ -410,9 +410,10 @@ same way. Its findings are the rows T1 to T8.
      - The plan's clock latencies change again: each macro's clock gate
        takes its clock from higher up the tree, by about its chain's delay,
        so that the strip registers return to the mean and the macro stays
-       ahead of them. A gate takes only a net below the fanout limit of 8,
-       or else a sibling net with room or a copy of the net's repeater
-       (run 28 had loaded one net with 13 pins).
+       ahead of them. A gate takes the nearest net of that level below the
+       fanout limit of 8, or a copy of the repeater of a full net that lies
+       more than 250 um nearer (run 28 had loaded one net with 13 pins, and
+       run 45 one net with seven gates across the die).
      - the sign-off's clocks and slack checks (runs 26 and 27), and its clocks,
        slack and electrical checks on release 1.1, with port skew in capture
        at 0.375 ns against 0.6 ns and no fanout miss (run 32, whole sign-off)

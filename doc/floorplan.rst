@@ -7,7 +7,7 @@ register port is on the north side and the TAP and scan ports are on the
 south side. The outline follows from the synthesized cell area: the core is
 the macro area plus the cell area over 62% of the area beside the macros,
 both sides rounded down to the site and row grid. This is the specification's
-starting utilization, and the die of 6.69 mm2 lies inside its outline of
+starting utilization, and the die of 6.685 mm2 lies inside its outline of
 6.7 mm2. Three floorplans at 62% had overflowed in global routing while the
 capture strips were fenced (``runs/09_outline_62.rst``), and the block was
 built at 58% (6.98 mm2) until the fences were released; at 62% it then
@@ -16,8 +16,8 @@ routed without a violation (run 24, ``runs/12_extraction_and_strip_fences.rst``)
 Outline
 -------
 
-The figures below come from the floorplan stage of run 24 (``make
-floorplan``, report ``floorplan_outline.txt``).
+The figures below come from the floorplan stage of run 47, release 1.3
+(``make floorplan``, report ``floorplan_outline.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -25,17 +25,17 @@ floorplan``, report ``floorplan_outline.txt``).
    * - figure
      - value
    * - synthesized cell area
-     - 2.509 mm2
+     - 2.505 mm2
    * - macro area
      - 2.547 mm2
    * - core
-     - 2,927.52 um x 2,249.10 um, 6.584 mm2
+     - 2,926.08 um x 2,249.10 um, 6.581 mm2
    * - die
-     - 2,947.52 um x 2,269.10 um, 6.688 mm2, within the 6.7 mm2 outline
+     - 2,946.08 um x 2,269.10 um, 6.685 mm2, within the 6.7 mm2 outline
    * - aspect ratio
      - 1.30
    * - utilization beside the macros
-     - 62.14%
+     - 62.10%
 
 Regions
 -------
@@ -174,7 +174,9 @@ north of VDD. Each rail is fed at five points on the nearest TopMetal1 strap of 
      - (725.5, 592.7), (2,181.1, 592.7), (1,453.3, 1,154.0), (725.5, 1,715.3),
        (2,181.1, 1,715.3)
 
-These ten points are the power sources of the sign-off configuration.
+These ten points are the power sources of the sign-off configuration. On the
+narrower die of release 1.3 (run 47) the straps lie 0.36 to 1.08 um west of
+them, inside each 26 um strap.
 
 Pins
 ----

@@ -14,7 +14,7 @@ algorithm and the memory map.
 Outline and pins
 ----------------
 
-The die is 2,947.52 um wide and 2,269.10 um tall (6.688 mm2), with a margin
+The die is 2,946.08 um wide and 2,269.10 um tall (6.685 mm2), with a margin
 of 10 um around the core. The core is sized so that the synthesized cells
 fill 62% of the area beside the macros, at an aspect ratio of 1.3, inside the
 specification's outline of 6.7 mm2. These figures come from the floorplan
@@ -59,8 +59,10 @@ Each rail has five, at a quarter and three quarters of the width on the
 outer pairs and at the middle of the centre pair, each on the nearest
 TopMetal1 strap of its net.
 
-The feed points come from the grid step's report of run 24. Coordinates are
-measured from the lower left corner of the die.
+The feed points come from the grid step's report of run 24. On the narrower
+die of release 1.3 (run 47) the TopMetal1 straps lie 0.36 to 1.08 um west of
+them, so each point stays on its 26 um strap. Coordinates are measured from
+the lower left corner of the die.
 
 .. list-table::
    :header-rows: 1
