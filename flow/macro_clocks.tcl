@@ -344,11 +344,10 @@ dict for {name branch} $branches {
       }
       # Take a net of this level near the gate, the ancestor or a sibling of the same
       # polarity that the same kind of repeater drives from the same net, so that the gate
-      # gets its whole advance on a short wire. A full net takes no gate: on run 28, eleven
-      # gates went to one net near the root, which then drove 13 pins against the limit of
-      # 8, and taking the next net down left port skew at 0.71 ns on run 31. On run 45 the
-      # west macros' gates went to a sibling with room in the north-east, since the west
-      # one was full: 0.99 pF, 0.98 ns of slew at the far gates and port skew at 0.68 ns.
+      # gets its whole advance on a short wire. A wire across the die slows the far gates'
+      # clocks by its slew, and their registers then break the port skew bound in capture.
+      # A full net takes no gate, since the fanout limit binds, and taking the next net
+      # down instead gives up the advance.
       set candidate [nearest_net $above $gate]
       if {$candidate eq "NULL" && [input_loads $above] < $::env(CTS_CLUSTER_SIZE)} {
         set candidate $above

@@ -25,8 +25,8 @@ and `make handoff` and `make handoff-selftest` passed on the same checkout
 ([runs/17_request_order.rst](runs/17_request_order.rst)). Its figures are in
 `runs/signoff.csv`. The sign-off command `signoff` is the tool that this
 sign-off needs; the run table in [runs/README.rst](runs/README.rst) lists
-every run. The commits after 77fd72f add records and documents only, and
-build the same layout.
+every run. The commits after 77fd72f add records, documents and comments
+only, and build the same layout.
 
 Release 1.3 repairs two defects of release 1.2's RTL. A `COMMIT` whose
 strobe met the edge at which a block took the waiting set was acknowledged
