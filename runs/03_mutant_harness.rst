@@ -324,6 +324,8 @@ The request-order repairs added a few mutation points to ``intake.v`` and
 ``core_regs.v``. The default draw on release 1.3 (the whole sign-off of run
 47, and a function-only run of the same RTL before it) caught 27 of 30 and 18
 of 20, 86.7% and 85.0% by the design's own bench alone, and left the same
-survivors as release 1.2: 9, 19, 20, 95 and 105. The proofs, the lockstep
-runs and the power check above were not run again on release 1.3's RTL. The
-second draw was not run on it.
+survivors as release 1.2: 9, 19, 20, 95 and 105. On release 1.3's RTL,
+``make -C tests/proofs`` passed again (Update-DR: 828 properties proved;
+stage 7's select: 3,441 proved), and ``make -C tests/lockstep`` passed for
+95 and 105, with every output equal at every edge in every run. The power
+check with survivor 20 and the second draw were not run again on it.
